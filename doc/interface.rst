@@ -1,0 +1,440 @@
+Interface
+=========
+
+Halloysite-SPMV computes y = A x for a 2,048 x 2,048 sparse block held in
+compressed-row form, and checks the result against a column-sum checksum.
+Software loads A, c and x over a 128-bit load stream, starts each step with
+an APB command, and reads y back over a 128-bit result stream. This page
+specifies everything that is visible at the ports, completely enough to
+verify the block from it. Internal structure is in the plan
+(:doc:`plan`).
+
+Ports
+-----
+
+All ports are on the west or east edge. Every output is driven from a
+register, except where noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - 
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - west
+     - 
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - west
+     - async
+     - APB reset, active low
+   * - ``ld_data``
+     - in
+     - 128
+     - west
+     - clk
+     - load beat
+   * - ``ld_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - load beat valid
+   * - ``ld_ready``
+     - out
+     - 1
+     - west
+     - clk
+     - the block takes a beat in every cycle with ``ld_valid`` and
+       ``ld_ready`` high
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - west
+     - pclk
+     - APB (AMBA APB3) control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - west
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - west
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - west
+     - pclk
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - west
+     - pclk
+     - transfer end and error
+   * - ``res_data``
+     - out
+     - 128
+     - east
+     - clk
+     - result beat
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - clk
+     - the receiver takes a beat in every cycle with both high
+   * - ``chk_done``
+     - out
+     - 1
+     - east
+     - clk
+     - the checksum verdict of the last block is available
+   * - ``chk_pass``
+     - out
+     - 1
+     - east
+     - clk
+     - the verdict, meaningful while ``chk_done`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - 
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 4
+     - west
+     - clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - east
+     - clk
+     - scan chain outputs
+
+Both streams follow the valid/ready rule: ``valid`` never waits for
+``ready``, and a beat is taken in a cycle in which both are high. The result
+stream holds ``res_data`` stable while ``res_valid`` is high and the beat has
+not been taken.
+
+Data formats
+------------
+
+Numbers are IEEE 754 binary32 with round to nearest even, with three
+deviations that the checks and the reference model follow exactly:
+
+* subnormal inputs are read as zero of the same sign;
+* a result is first rounded as if the exponent range were unbounded, and is
+  then replaced by zero of the same sign if its magnitude is below 2^-126;
+* every NaN result is the quiet NaN 0x7FC00000.
+
+A matrix word is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - value (FP32)
+   * - 42:32
+     - column j, 0 to 2,047
+   * - 43
+     - row end: this word is the last of its row
+   * - 63:44
+     - zero
+
+Each lane owns 256 consecutive rows: lane L holds global rows 256 L to
+256 L + 255. Its words are stored in row order, and the row of a word is
+the number of row-end words before it in the same lane. An empty row is
+stored as one word with value zero and the row-end flag. Words after a row
+end that never get a row end of their own are multiplied but leave y at
+zero for that row.
+
+LOAD_A beats carry two matrix words each, the lower word in bits 63:0. The
+words of lane 0 come first, then lane 1 and so on. Each lane's words start
+on a new beat. When a lane's word count is odd, the upper half of its last
+beat is ignored. The number of beats is therefore the sum over the lanes of
+ceil(COUNT_L / 2).
+
+LOAD_C and LOAD_X beats carry four FP32 elements each: beat n holds elements
+4n to 4n + 3, element 4n in bits 31:0. Both loads are 512 beats.
+
+Result beat k (k = 0 to 511) carries the four y words of lane k mod 8 at
+local rows 4 (k div 8) to 4 (k div 8) + 3, the lowest row in bits 31:0. Beat
+k therefore holds global rows 256 (k mod 8) + 4 (k div 8) onward.
+
+The result
+----------
+
+For each row r of lane L, the products p_i = value_i * x[column_i] of the
+row's words i = 0, 1, ... are each rounded to FP32 and summed in two
+partials: partial 0 takes the products with even i and partial 1 those with
+odd i, each in order of i and starting from +0.0. Then y[r] = partial 0 +
+partial 1, rounded once more. This order defines the result bit for bit.
+
+The checksum
+------------
+
+c is the column-sum vector, loaded by LOAD_C: c[j] is meant to be the sum of
+column j of A. The block computes two totals and compares them.
+
+* c.x: each lane sums c[j] * x[j] over its own columns (j mod 8 = L) in
+  increasing j, each product rounded, in one partial from +0.0.
+* sum of y: each lane sums y over the rows that closed, in two partials by
+  row parity, each in row order from +0.0, then adds partial 0 + partial 1.
+* The hub adds the eight lanes' values in lane order, from +0.0, giving
+  SUM_Y and SUM_CX.
+
+The check passes when all of the following hold:
+
+* SUM_Y and SUM_CX are finite;
+* D = SUM_Y - SUM_CX is finite;
+* T = ABS_TOL + (REL_TOL * \|SUM_CX\|), each operation rounded, is finite;
+* \|D\| <= T.
+
+Any infinite or NaN value fails the check, so that an overflow can never
+turn into a pass.
+
+Commands
+--------
+
+Software writes a command code to COMMAND. The command crosses into the core
+clock domain, and the APB transfer ends once the core has taken it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - accepted when
+     - action
+   * - 1
+     - LOAD_A
+     - idle, or during an incomplete load
+     - copies COUNT0 to COUNT7, takes sum(ceil(COUNT_L / 2)) beats; A is
+       valid once all have arrived
+   * - 2
+     - LOAD_C
+     - idle, or during an incomplete load
+     - takes 512 beats; c is valid once all have arrived
+   * - 3
+     - LOAD_X
+     - idle or during an incomplete load, with A and c valid
+     - copies ABS_TOL and REL_TOL, takes 512 beats, computes, checks and
+       raises ``chk_done``
+   * - 4
+     - READ_Y
+     - idle, with y valid
+     - sends the 512 result beats
+   * - 5
+     - MON_CLEAR
+     - always
+     - clears the gather monitors of every lane
+
+The word counts belong to the loaded matrix: they are copied when LOAD_A is
+accepted and kept until the next LOAD_A or ``rst_n``. The tolerances are
+copied when LOAD_X is accepted. Writes to COUNT, ABS_TOL and REL_TOL at other
+times change nothing that is running.
+
+Rules where requests meet:
+
+* A command accepted during an incomplete load ends that load, sets
+  STATUS.COUNT, marks what it was loading as not valid, and then starts.
+* A command that is not accepted sets STATUS.PHASE and has no other effect.
+* Outside a load phase, and out of reset, ``ld_ready`` is high and every
+  beat is taken, dropped and counted in STATUS.COUNT. Software therefore
+  writes the command before it starts the DMA.
+* LOAD_A and LOAD_X mark y as not valid. LOAD_A, LOAD_C and LOAD_X lower
+  ``chk_done``.
+* READ_Y can be repeated; it does not change y.
+* Words of a lane after its 256th row end change no y and set STATUS.ROWS.
+* None of these cases can stop the block from accepting the next command.
+
+Timing of a block
+-----------------
+
+The load stream is taken at one beat per cycle with no wait state in a load
+phase, so LOAD_X takes 512 cycles when the DMA keeps ``ld_valid`` high.
+Compute starts after the last x beat. With 1,024 words in every lane and
+uniformly spread columns, ``chk_done`` rises at most 1,821 cycles after the
+cycle in which the last x beat is taken. The result stream runs at one beat
+per cycle while ``res_ready`` is high.
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. Registers marked core live in
+the ``clk`` domain: an access to them waits in ``apb_pready`` low until the
+core has answered, about six ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - contents
+   * - 0x000
+     - COMMAND
+     - W, R
+     - core
+     - bits 2:0: command code. Reads give the code of the last command
+       accepted.
+   * - 0x004
+     - STATUS
+     - R, W1C
+     - core
+     - see below
+   * - 0x008
+     - ABS_TOL
+     - RW
+     - APB
+     - FP32 absolute tolerance, reset 0
+   * - 0x00C
+     - REL_TOL
+     - RW
+     - APB
+     - FP32 relative tolerance, reset 0
+   * - 0x020 + 4 L
+     - COUNT L
+     - RW
+     - APB
+     - bits 10:0: words of lane L, 0 to 1,024, reset 0. A write above 1,024
+       ends with PSLVERR and changes nothing.
+   * - 0x040
+     - SUM_Y
+     - R
+     - core
+     - FP32 sum of y of the last check
+   * - 0x044
+     - SUM_CX
+     - R
+     - core
+     - FP32 c.x of the last check
+   * - 0x080 + 4 L
+     - MONITOR L
+     - R
+     - core
+     - bits 7:0: largest gather latency of lane L in cycles (saturates at
+       255), bits 12:8: largest number of outstanding gathers, as read from
+       the lane at the last check
+
+STATUS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 2:0
+     - PHASE
+     - 0 idle, 1 LOAD_A, 2 LOAD_C, 3 LOAD_X, 4 compute, 5 check, 6 READ_Y
+   * - 4
+     - A_VALID
+     - a complete LOAD_A since ``rst_n``
+   * - 5
+     - C_VALID
+     - a complete LOAD_C since ``rst_n``
+   * - 6
+     - Y_VALID
+     - y of the current A and x has been computed
+   * - 8
+     - CHK_DONE
+     - as ``chk_done``
+   * - 9
+     - CHK_PASS
+     - as ``chk_pass``
+   * - 16
+     - COUNT
+     - sticky, W1C: a load ended early, or a beat came outside a load
+   * - 17
+     - PHASE_ERR
+     - sticky, W1C: a command was not accepted
+   * - 18
+     - ROWS
+     - sticky, W1C: a lane had words after its 256th row end
+   * - 19
+     - DROPPED
+     - sticky, W1C: a command was lost in the crossing by a reset
+
+Other addresses read as zero, and writes to them are ignored. Every transfer
+ends with PSLVERR low except those stated here.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+synchronizer, so that each domain leaves reset two or three of its cycles
+after the release.
+
+``rst_n`` alone:
+
+* resets every ``clk`` register: A, c and y become not valid, the phase is
+  idle, the STATUS flags clear, ``chk_done`` falls;
+* drops ``ld_ready`` and ``res_valid`` as soon as it asserts;
+* leaves the APB registers (ABS_TOL, REL_TOL, COUNT) as they are;
+* a core access (COMMAND, STATUS and the other core registers) while the
+  core is in reset ends at once with PSLVERR and has no effect. An access
+  that is waiting for the core when ``rst_n`` asserts ends with PSLVERR; a
+  command in it is dropped.
+
+``presetn`` alone:
+
+* resets the APB registers;
+* holds ``apb_pready`` low while it is asserted;
+* a block in progress completes with the counts and tolerances that were
+  copied at its command, and a matrix already loaded keeps its counts;
+* a command that the core has not yet taken is dropped, and STATUS.DROPPED
+  is set.
+
+Each domain sees the other's reset only through a synchronizer and uses it as
+a synchronous clear of its half of the crossing, so that the live logic of
+the other domain is never disturbed.
+
+The first access after either reset ends is served normally: the first load
+beat after ``ld_ready`` rises is taken, and the first APB transfer after
+``presetn`` rises completes.
+
+Modes
+-----
+
+In ``shift`` mode (``scan_en`` high, both clocks at 10 ns) the scan chains
+shift from ``scan_in`` to ``scan_out``. Leaving ``shift`` requires both
+resets before the next command.
