@@ -52,11 +52,6 @@ Ports
      - 16
      - hub
      - gather request (lane request register)
-   * - ``gq_credit``
-     - in
-     - 1
-     - hub
-     - one ingress buffer entry freed
    * - ``gq_rsp``
      - in
      - 40
@@ -89,7 +84,7 @@ Ports
      - up slots of the three lanes beyond
    * - ``ftd_h``, ``ftd_f``
      - in, out
-     - 3 x 60
+     - 3 x 59
      - hub, far
      - down slots of the three lanes beyond
    * - ``bc_h``, ``bc_f``
@@ -213,6 +208,6 @@ without contention is written into the gather queue at edge 8.
      - gather queue entry
      - requesting lane
 
-The hub returns one credit on ``gq_credit`` for each entry that leaves an
-ingress buffer. A lane starts with ``HUB_BUFFER_DEPTH`` credits and sends a
-request only while it holds a credit and a free queue entry.
+A lane sends a request only while it holds a free gather queue entry. The
+hub's ingress buffer for each lane holds ``GATHER_DEPTH`` entries, so a lane
+can never overrun it and no credits are needed.

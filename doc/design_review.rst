@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a failing case. The fixes are in the specification (:doc:`plan`,
+:doc:`interface`, :doc:`lane`). The last column names the testbench run
+(``+test=NAME``) or flow run that covers the finding; the verdicts of those
+runs are in the README and in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A reset of one domain alone left the command and status crossings
+       half reset: ``rst_n`` pulsed just after an APB write of LOAD_X started
+       LOAD_X after release with no command, and ``presetn`` alone invented a
+       completion.
+     - high
+     - Either reset clears both halves of every crossing. A command caught in
+       the crossing is dropped and STATUS says so. Leaving ``shift`` needs
+       both resets.
+     - ``core_reset``, ``apb_reset``
+   * - 2
+     - The load stream has no end marker: 511 x beats left LOAD_X waiting
+       forever, and 513 beats shifted the next LOAD_X by four elements with a
+       checksum that still passed.
+     - high
+     - A command during an incomplete load ends it with the COUNT flag.
+       Outside a load phase beats are taken and dropped with the COUNT flag.
+     - ``load_errors``
+   * - 3
+     - ``presetn`` alone in mid-block reset the tolerances and word counts,
+       so a correct block failed its check or LOAD_A sent beats to the wrong
+       lanes; the 32-bit values crossed unsynchronized.
+     - medium
+     - The sequencer copies counts and tolerances into ``clk`` registers when
+       it accepts a command and uses only the copies.
+     - ``apb_reset``
+   * - 4
+     - ``GATHER_DEPTH`` above 16 does not fit the 4-bit tag; at depth 8 16 of
+       60 random blocks missed 1,821 cycles.
+     - medium
+     - Depth 12 to 16 in ``spmv_pkg``, shared by both levels, with an
+       elaboration check in the lane.
+     - elaboration check; cycle model figures in :doc:`model`
+   * - 5
+     - With 4 credits at the hub at most 10 reads were outstanding, so 16
+       tagged reads could never occur.
+     - low
+     - Ingress buffers of ``GATHER_DEPTH`` - 6 = 10 entries per lane; the
+       monitor records the largest outstanding count. Superseded by finding
+       17.
+     - ``onebank`` (monitor must read 16)
+   * - 6
+     - The round-trip figure came from a max-since-clear monitor that read 21
+       after the contended workload.
+     - low
+     - A directed run without contention gives the figure; only that run
+       prints ``round_trip_cycles``.
+     - ``roundtrip`` on RTL; the same run on the flat netlist
+   * - 7
+     - A fallback that granted a lane's second ingress entry could grant one
+       lane twice in a cycle and drop a response.
+     - low
+     - Any fallback must keep one grant per lane per cycle.
+     - assertion in the response crossbar, live in every run
+   * - 8
+     - The lane core sized at 52% from synthesis came to 57 to 62% after
+       layout growth.
+     - high
+     - Core sized for 52% after routing, derived again from the first
+       synthesis.
+     - utilization check on the placed and routed lane
+   * - 9
+     - About 1,086 hub-side pins in a 46 um band took 69% of every track.
+     - medium
+     - Pins spread over the full east and west edges with a pin-layer table
+       per bundle; logic band about 60 um.
+     - global route of the lane without overflow
+   * - 10
+     - Budgets derived at L3/L4 gave away about 250 ps at L0/L7, whose own
+       ports sit behind three crossings.
+     - low
+     - Own-port and ``bc`` budgets derived at L0/L7, 120 ps per crossing.
+     - flat timing across both levels, reported per bus in the bus plan
+   * - 11
+     - A word count above 1,024 wrapped onto word 0, and a row closing after
+       the 256th row end wrote y[0].
+     - low
+     - Counts above 1,024 end with PSLVERR; words after the 256th row end
+       write no y and set ROWS.
+     - ``load_errors``
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave five more cases.
+Nothing was run for them; each was settled in the specification before the
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - The result stream and ``ld_ready`` crossed four lanes between the hub
+       registers and the ports. With the clock entering on the west edge and
+       the hub balanced to L0 and L7, clock insertion alone used up the 170
+       to 230 ps left by the locked port budgets.
+     - high
+     - Register stations at the strip's ends, beyond L0 (load stream) and L7
+       (result stream with a credit-controlled FIFO, check status), on short
+       clock branches from the edge.
+     - port budgets at sign-off of the top; this change to the plan went
+       through the same review (below)
+   * - 13
+     - An asynchronous clear from the other domain's reset could reach some
+       crossing flops before a clock edge and others after it, making a false
+       command in the live domain.
+     - high
+     - Each domain captures the other's reset in a synchronizer and uses it
+       as a synchronous clear and a mask on the crossing's valid. Only a
+       domain's own reset asserts asynchronously.
+     - ``core_reset``, ``apb_reset``
+   * - 14
+     - LOAD_A packing was undefined for an odd word count: a packed stream
+       and a padded one take the same number of beats.
+     - medium
+     - Each lane starts on a new beat; the upper word of a lane's last beat
+       is ignored when its count is odd.
+     - ``rows`` (odd counts, empty lanes)
+   * - 15
+     - LOAD_X copied the word counts again, so counts changed by ``presetn``
+       or rewritten for the next matrix were applied to the loaded one.
+     - medium
+     - Counts are copied only at LOAD_A and stay with the loaded matrix; the
+       lanes count the words they store and stream that count.
+     - ``apb_reset`` (``presetn`` during LOAD_A, then LOAD_X)
+   * - 16
+     - With c.x infinite, \|0 - Inf\| <= Inf passed a wrong result and the
+       correct one failed.
+     - medium
+     - The check fails whenever SUM_Y, SUM_CX, their difference or the
+       tolerance is infinite or NaN.
+     - ``checksum`` (``infinite`` case)
+
+Cycle model
+-----------
+
+The cycle model of the gather path (:doc:`model`) was run before the RTL
+and found one more case in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The fix of finding 5 holds only while a lane is granted in every
+       cycle. With every column in one bank a lane is granted once in eight
+       cycles, its credits run out at ten buffered requests, and at most 11
+       gathers were ever outstanding (14 in the uniform workload).
+     - medium
+     - Ingress buffers of ``GATHER_DEPTH`` entries per lane. A lane can then
+       never overrun its buffer, so the credits were removed. The cycle
+       counts did not change.
+     - ``onebank`` (monitor must read 16); buffer overflow assertion in the
+       request crossbar
+
+Review of the register stations
+-------------------------------
+
+Finding 12 changed the architecture, so the stations were reviewed the same
+way. Cases worked on paper:
+
+* The load stream is never back-pressured by the hub, so the west station
+  needs no skid buffer: ``ld_ready`` is a register that is high out of reset
+  and is gated by the synchronized reset.
+* The east station's FIFO holds four beats. Its credit loop (hub register,
+  four lane crossings, station, credit back through four crossings) is three
+  cycles, so four credits sustain one beat per cycle.
+* The stations move the port registers but add one cycle to the load and
+  result paths. Neither is part of the gather round trip, and the block cycle
+  count starts at the last x beat taken at the port.
