@@ -5,7 +5,7 @@ package spmv_pkg;
   localparam int LANES = 8;
   localparam int GATHER_DEPTH = 16;                 // allowed 12 to 16
   localparam int TAG_W = 4;
-  localparam int HUB_BUFFER_DEPTH = GATHER_DEPTH - 6;
+  localparam int HUB_BUFFER_DEPTH = GATHER_DEPTH;     // a lane never has more requests at the hub than queue entries
   localparam int ROWS = 256;                        // rows per lane
   localparam int WORDS_MAX = 1024;                  // matrix words per lane
   localparam int SLOTS = 3;                         // feedthrough slots per lane side
@@ -67,9 +67,8 @@ package spmv_pkg;
   localparam int UP_BS_RSP_LSB = RB_DATA_W;
   localparam int UP_RB_DATA_LSB = 0;
 
-  // Down (away from the hub): credit, gather response, bank request, readback command.
-  localparam int DN_W = 1 + GQ_RSP_W + BS_REQ_W + RB_CMD_W;
-  localparam int DN_CREDIT = DN_W - 1;
+  // Down (away from the hub): gather response, bank request, readback command.
+  localparam int DN_W = GQ_RSP_W + BS_REQ_W + RB_CMD_W;
   localparam int DN_GQ_RSP_LSB = BS_REQ_W + RB_CMD_W;
   localparam int DN_BS_REQ_LSB = RB_CMD_W;
   localparam int DN_RB_CMD_LSB = 0;
