@@ -10,5 +10,5 @@ all: cases lane top
 help:
 	@echo "targets: model cases test sim lane top signoff ci"
 
--include tools/tools.mk
+-include tools/*.mk
 -include mk/*.mk
