@@ -1,0 +1,145 @@
+Budgets
+=======
+
+Lane partition
+--------------
+
+One lane view serves all eight positions, so each budget at its ports must hold at the worst one. For timing
+that is L0, and its mirror L7: its own ports and its tap of the load broadcast reach the hub across three
+other lanes. The budgets below are at the slow corner (SS, 0.63 V, 100 C) for the 1,250 ps clock, and count
+from the mean clock arrival at the lane's registers, as sign-off measures them. The same figures serve the
+shift mode, where the 10 ns clock leaves them easy.
+
+Flight between L0 and the hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A signal between a port register of L0 and a hub register crosses L1, L2 and L3 and four 2 um channels. We
+split the period as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - ps
+     - basis
+   * - hub, from its register to its edge or from its edge to its register
+     - 350
+     - clock to output, the response crossbar or the ingress buffer write, 30 um of hub, port buffers
+   * - three lane crossings
+     - 360
+     - 120 ps each, combinational with buffers
+   * - four channels
+     - 20
+     - 2 um each, pin to pin
+   * - skew between hub and lane registers
+     - 50
+     - each level balances its port registers to its mean arrival
+   * - outside the lane
+     - 780
+     -
+   * - setup uncertainty
+     - 40
+     -
+   * - inside the lane
+     - 430
+     - 1,250 - 40 - 780
+
+The lane therefore sees its registered inputs arrive 780 ps after the clock, and must deliver its
+registered outputs 780 ps before the next edge. For hold we take the fastest outside path: at L3 a hub
+register feeds the lane's input straight through its port buffer, which arrives no earlier than 25 ps after
+the clock at the fast corner, and an output may change right at the clock (0 ps).
+
+In the gather round trip (Lane partition, Gather round trip) these budgets sit on the flight edges:
+``gq_req`` on edge 0 to 1, ``bs_req`` on edge 2 to 3, ``bs_rsp`` on edge 5 to 6 and ``gq_rsp`` on edge 6 to 7. The SRAM cycle (edge 4
+to 5) lies inside the bank's lane, from the x-bank's clock to the ``bs_rsp`` register, with the memory's
+delay derated by 10%.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - min (ps)
+     - max (ps)
+   * - ``gq_rsp``, ``bs_req``, ``rb_cmd``, ``bc_h``
+     - input delay
+     - 25
+     - 780
+   * - ``gq_req``, ``bs_rsp``, ``rb_data``
+     - output delay
+     - 0
+     - 780
+   * - ``scan_in``
+     - input delay
+     - 25
+     - 780
+   * - ``scan_out``
+     - output delay
+     - 0
+     - 780
+   * - ``bc_f``
+     - output delay
+     - 0
+     - 310
+   * - ``ftu_f`` to ``ftu_h``, ``xu_f`` to ``xu_h``, ``ftd_h`` to ``ftd_f``, ``xd_h`` to ``xd_f``
+     - maximum delay
+     -
+     - 120
+   * - ``rst_n``, ``lane_id``
+     - maximum delay, no hold check
+     -
+     - 1,250
+
+Notes on these budgets:
+
+* ``scan_in`` and ``scan_out`` carry data only in shift mode, at 10 ns. They take the registered ports'
+  budget, which is easy there and keeps every endpoint timed in functional mode too.
+* Every crossing of a lane owns 120 ps. The slot and external feedthroughs carry no clocked budget, only a
+  maximum delay from the far side to the hub side or back.
+* ``bc_h`` also feeds the broadcast tap registers, and its 780 ps input delay would count in a maximum delay
+  to ``bc_f``. Its crossing is therefore held by the output delay of ``bc_f``: 1,250 - 40 - 780 - 120 =
+  310 ps.
+* The reset asserts asynchronously and releases through the lane's own synchronizer. Its input is bounded at
+  one period (the specification's limit for such bounds) and has no hold check.
+* ``lane_id`` is tied to the lane's position by the top and never changes. It is bounded like the reset. With
+  the registered ports' 780 ps it had been the worst path of an earlier placement, through the lane compare of
+  the broadcast tap into the matrix memories' address, although no transition ever travels it.
+* Inputs are driven by a BUFx4_ASAP7_75t_L, as a neighbour's or the hub's port buffer would be, and outputs
+  carry 4 fF: the channel, a port buffer's input and the first 10 um of wire behind it.
+* Cell and net delays are derated by 5% early and late, the memories' by 10%, since the kit gives them a
+  typical view only. Setup uncertainty is 40 ps and hold uncertainty 8 ps.
+
+Placement
+~~~~~~~~~
+
+On the latest RTL (11,400 cells), after global placement and legalization with scan flops, clock gates,
+derates and uncertainty, the worst setup slack at the slow corner was 21.7 ps, with no negative slack, against
+the 5% of the period (62 ps) that the placed lane may miss. The tightest ends by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst slack (ps)
+     - ends within 125 ps
+     - worst end
+   * - ``u_mac``
+     - 21.6
+     - 40
+     - multiplier stage 1 fraction, from the gather queue's ``mac_value``
+   * - ports
+     - 30.4
+     - 890
+     - ``bc_f`` (broadcast crossing, 90 ps of its 120)
+   * - ``u_checksum``
+     - 36.2
+     - 40
+     - multiplier stage 1 fraction
+
+The MAC path spends about 290 ps in the gather queue's output selection before the multiplier's first stage,
+whose partial products and adder tree take the rest of the period. Placement moves these figures by some 25 ps
+from run to run: the same netlist gave -1.8 ps on a placement with another power grid. They rest on placement parasitics, ideal clocks and the memories' typical-only view, so they
+are estimates until the routed lane is extracted.

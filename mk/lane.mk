@@ -1,0 +1,161 @@
+# LANE PARTITION
+FLOW_HOME ?= /opt/orfs/flow
+LANE_BUILD := $(BUILD)/spmv_lane
+LANE_THREADS := 6
+
+# Each stage depends on a stamp that changes only with the content of the stage's inputs, so a stage reruns
+# when an input really changed, and the stages after it restart from there.
+STAMP = $(PYTHON) flow/scripts/stamp.py
+
+.PHONY: lane lane-synth lane-plan lane-floorplan lane-place lane-timing lane-check lane-equiv lane-ci lane-picture \
+	lane-clean FORCE
+lane: lane-place lane-timing lane-check
+
+# KIT
+LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_LIB := $(LANE_PLATFORM)/lib/NLDM
+LANE_LIBERTY := $(foreach vt,LVT SLVT,\
+	$(LANE_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LANE_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LANE_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LANE_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LANE_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(LANE_LIB)/fakeram_256x64.lib $(LANE_LIB)/fakeram7_256x32.lib
+LANE_TECH_LEF := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef
+LANE_CELL_LEFS := $(LANE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+# The platform's list, DFFHQx4 and the falling-edge flops, which have no scan twin, and SLVT flops.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_SL
+LANE_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/spmv_lane.json'))['files']))")
+LANE_SDC := constraints/spmv_lane_func.sdc constraints/spmv_lane_shift.sdc constraints/spmv_lane_ports.sdc
+
+# SYNTHESIS
+$(LANE_BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk \
+		--value "$(LANE_LIBERTY)" --value "$(LANE_DONT_USE)"
+
+$(LANE_BUILD)/synth/spmv_lane.v: $(LANE_BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/reports $(@D)/reference
+	mkdir -p $(@D)/stages $(@D)/reports $(@D)/reference
+	SYNTH_THREADS=$(LANE_THREADS) SYNTH_TOP=spmv_lane SYNTH_SOURCES="$(LANE_SOURCES)" \
+	SYNTH_LIBERTY="$(LANE_LIBERTY)" SYNTH_TECH_LEF=$(LANE_TECH_LEF) SYNTH_CELL_LEFS="$(LANE_CELL_LEFS)" \
+	SYNTH_DONT_USE="$(LANE_DONT_USE)" SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_SDC=constraints/spmv_lane_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	mv $@.tmp $@
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	$(call synth_reference,spmv_lane,$(@D)/reference/ref.v,scan_out,$(LANE_SOURCES),$(LANE_LIBERTY)) \
+		> $(@D)/reference.log 2>&1 || (tail $(@D)/reference.log; exit 1)
+
+lane-synth: $(LANE_BUILD)/synth/spmv_lane.v
+
+# FLOORPLAN PLAN
+LANE_PLAN_INPUTS := flow/spmv_lane/floorplan.toml flow/scripts/floorplan.py rtl/spmv_pkg.sv \
+	$(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+
+$(LANE_BUILD)/plan/inputs.sha: FORCE
+	@$(STAMP) $@ $(LANE_PLAN_INPUTS)
+
+$(LANE_BUILD)/plan/plan.tcl: $(LANE_BUILD)/plan/inputs.sha
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/scripts/floorplan.py flow/spmv_lane/floorplan.toml --out $(@D)
+
+lane-plan: $(LANE_BUILD)/plan/plan.tcl
+
+# LAYOUT FLOW
+# The stock flow runs each step named below, with the layout tool, the lane's settings and its hooks.
+LANE_ORFS_HOME := $(LANE_BUILD)/orfs
+LANE_RESULTS := $(LANE_ORFS_HOME)/results/asap7/spmv_lane/base
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/spmv_lane/config.mk) WORK_HOME=$(abspath $(LANE_ORFS_HOME)) \
+	LANE_BUILD=$(abspath $(LANE_BUILD)) NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)" \
+	$(FLOW_TOOL_VARS)
+
+# $(call lane_export,STAGE,RESULT): DEF and netlist of a stage's database under build/spmv_lane/STAGE.
+define lane_export
+	mkdir -p $(LANE_BUILD)/$(1)
+	EXPORT_ODB=$(LANE_RESULTS)/$(2).odb EXPORT_OUT=$(LANE_BUILD)/$(1)/spmv_lane \
+		$(LAYOUT_RUN) flow/spmv_lane/export.tcl > $(LANE_BUILD)/$(1)/export.log 2>&1 \
+		|| (tail $(LANE_BUILD)/$(1)/export.log; exit 1)
+endef
+
+# FLOORPLAN
+LANE_FLOORPLAN_INPUTS := $(LANE_BUILD)/synth/spmv_lane.v $(addprefix $(LANE_BUILD)/plan/,plan.tcl pins.tcl floorplan.mk) \
+	$(LANE_SDC) flow/spmv_lane/config.mk \
+	flow/spmv_lane/scan_swap.tcl flow/spmv_lane/macro_place.tcl flow/spmv_lane/macro_check.tcl \
+	flow/spmv_lane/pdn.tcl flow/spmv_lane/supply_check.tcl flow/spmv_lane/export.tcl tools/tools.mk
+
+$(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/spmv_lane.v $(LANE_BUILD)/plan/plan.tcl FORCE
+	@$(STAMP) $@ $(LANE_FLOORPLAN_INPUTS) --value "$(LANE_DONT_USE)"
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/floorplan.sha
+	rm -rf $(LANE_ORFS_HOME)
+	$(LANE_ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call lane_export,floorplan,2_floorplan)
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# The pins are placed with the floorplan, so the stock pin placement is replaced by a copy.
+LANE_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/spmv_lane/scan_stitch.tcl flow/spmv_lane/supply_check.tcl \
+	flow/spmv_lane/export.tcl flow/spmv_lane/check_constraints.tcl flow/spmv_lane/config.mk
+
+$(LANE_BUILD)/place.sha: $(LANE_RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(LANE_PLACE_INPUTS)
+
+$(LANE_BUILD)/place/spmv_lane.def: $(LANE_BUILD)/place.sha
+	rm -f $(LANE_RESULTS)/3_* $(LANE_BUILD)/place/*
+	$(LANE_ORFS) do-3_1_place_gp_skip_io
+	cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb
+	$(LANE_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call lane_export,place,3_place)
+	for sdc in constraints/spmv_lane_func.sdc constraints/spmv_lane_shift.sdc; do \
+	  CHECK_DESIGN=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_LIBERTY="$(LANE_LIBERTY)" \
+	    $(LAYOUT_RUN) flow/spmv_lane/check_constraints.tcl > $(@D)/constraints_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { grep -v "^read " $(@D)/constraints_$$(basename $$sdc .sdc).log | tail -30; exit 1; }; \
+	  tail -1 $(@D)/constraints_$$(basename $$sdc .sdc).log; \
+	done
+
+lane-place: $(LANE_BUILD)/place/spmv_lane.def
+
+# TIMING AT PLACEMENT
+# Worst slack and the near-critical ends by unit. It fails when the worst slack misses 5% of the period.
+lane-timing: $(LANE_BUILD)/place/spmv_lane.def
+	PLACE_ODB=$(LANE_RESULTS)/3_place.odb TIMING_LIBERTY="$(LANE_LIBERTY)" TIMING_SDC=constraints/spmv_lane_func.sdc \
+		$(LAYOUT_RUN) flow/spmv_lane/report_timing.tcl > $(LANE_BUILD)/place/timing.log 2>&1; \
+		status=$$?; sed -n '/^unit/,/^$$/p' $(LANE_BUILD)/place/timing.log; grep -E "^TIMING|^Error" $(LANE_BUILD)/place/timing.log; exit $$status
+
+# FLOORPLAN AND SCAN CHECK
+lane-check: $(LANE_BUILD)/place/spmv_lane.def
+	$(PYTHON) flow/scripts/check_floorplan.py --plan $(LANE_BUILD)/plan/plan.json --def $< \
+		--config flow/spmv_lane/config.mk --scan-chains 4
+
+# EQUIVALENCE
+# The placed netlist against the RTL that synthesis read, with scan held off and the scan outputs taken off
+# both sides.
+LANE_EQUIV := $(LANE_BUILD)/equiv
+
+lane-equiv: $(LANE_BUILD)/place/spmv_lane.def
+	rm -rf $(LANE_EQUIV)
+	mkdir -p $(LANE_EQUIV)/inputs
+	cp $(LANE_BUILD)/synth/reference/ref.v* $(LANE_EQUIV)/inputs/
+	$(PYTHON) flow/scripts/drop_ports.py $(LANE_BUILD)/place/spmv_lane.v --top spmv_lane --port scan_out \
+		-o $(LANE_EQUIV)/inputs/net.v
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQUIV)/inputs/stages
+	$(call equiv_job,$(LANE_EQUIV),spmv_lane,'clk',{scan_en: 0},$(LANE_LIBERTY))
+	cd $$(realpath $(LANE_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+lane-ci: lane-place lane-timing lane-check lane-equiv
+
+# PICTURE
+# OpenROAD draws the placed DEF, at 0.08 um a pixel.
+lane-picture: $(LANE_BUILD)/place/spmv_lane.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LANE_TECH_LEF) $(LANE_CELL_LEFS)" PICTURE_DEF=$< \
+		PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(LANE_BUILD)/place/spmv_lane.png \
+		openroad -exit -no_splash flow/spmv_lane/picture.tcl > $(LANE_BUILD)/place/picture.log 2>&1 \
+		|| (tail $(LANE_BUILD)/place/picture.log; exit 1)
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
