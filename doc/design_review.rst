@@ -157,7 +157,7 @@ RTL was written.
      - medium
      - The check fails whenever SUM_Y, SUM_CX, their difference or the
        tolerance is infinite or NaN.
-     - ``checksum`` (``infinite`` case)
+     - ``verdict`` (``infinite`` case)
 
 Cycle model
 -----------

@@ -1,0 +1,45 @@
+# CI: each step records its verdict, and the run ends with one summary line.
+
+CI_STEPS ?= ci-model ci-function-spmv ci-function-lane ci-lane-flow ci-early-lane ci-early-spmv
+CI_RESULTS = $(BUILD)/ci/results
+CI_THREADS ?= 8
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
+	  grep -E "^(PASS|FAIL|SIGNOFF)|passed|failed|TIMING|error" $(BUILD)/ci/$$step.log | tail -12; \
+	done
+	@echo "$$(grep -c '^PASS' $(CI_RESULTS)) passed, $$(grep -c '^FAIL' $(CI_RESULTS)) failed"
+	@! grep -q '^FAIL' $(CI_RESULTS)
+
+# MODEL
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# FUNCTION
+# Mutants run on every landing since the testbench first passed.
+ci-function-spmv:
+	signoff run signoff/spmv.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv
+
+ci-function-lane:
+	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
+
+# LANE FLOW
+# Through global placement, with the constraint, macro, supply and floorplan checks and the equivalence proof.
+ci-lane-flow:
+	$(MAKE) --no-print-directory lane-ci
+
+# EARLY SIGN-OFF
+ci-early-lane: ci-lane-flow
+	signoff run signoff/spmv_lane.toml --early $(BUILD)/spmv_lane/place/spmv_lane.def -j $(CI_THREADS) \
+		--out $(BUILD)/signoff/ci_lane_early
+
+ci-early-spmv:
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/spmv.toml --early $(BUILD)/spmv/synth/spmv.v -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv_early

@@ -1,0 +1,60 @@
+include = "signoff/spmv_lane.limits.toml"
+design = "designs/spmv_lane.json"
+
+[files]
+synth = "build/spmv_lane/synth/spmv_lane.v"
+def = "build/spmv_lane/final/spmv_lane.def"
+gds = "build/spmv_lane/final/spmv_lane.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmv_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmv_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location in the layout flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the lane's own synchronizer"
+
+# PORT BUDGETS
+# Derived at the worst position (L0 and L7) in the budgets document.
+[[timing.port]]
+name = ["gq_rsp*", "bs_req*", "rb_cmd*", "bc_h*", "scan_in*"]
+input_ns = [0.025, 0.780]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["gq_req*", "bs_rsp*", "rb_data*", "scan_out*"]
+output_ns = [0.0, 0.780]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bc_f*"]
+output_ns = [0.0, 0.310]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "the top ties lane_id to the lane's position, and it never changes"
