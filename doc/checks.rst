@@ -1,0 +1,129 @@
+Project checks
+==============
+
+Sign-off does not trace scan chains, does not simulate from an unknown state, and does not judge the Vt mix,
+the routed lane's utilization or the channels between partitions. We cover these with three short checks of our
+own. Each prints one line per item and closes with an ``N passed, N failed`` line, and each exits non-zero on any
+failure or when its input is missing. The simulator and its options are kept in ``tools/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script or testbench
+     - reads
+   * - ``check-scan-lane``, ``check-scan-spmv``
+     - ``flow/scripts/check_scan.py``
+     - the stitched netlists (``LANE_SCAN_NETLISTS``, ``TOP_SCAN_NETLISTS``), the kit's Liberty files and the
+       models in ``tb/models``
+   * - ``check-xprop``
+     - ``tests/xcheck/xcheck_tb.sv``
+     - the RTL of the top, as the testbench runs it, and the models in ``tb/models``
+   * - ``check-targets-lane``, ``check-targets-spmv``
+     - ``flow/scripts/check_targets.py``
+     - the DEF of each stage, the kit's LEFs and the lane's LEF
+
+Scan shift
+----------
+
+The script follows every chain from its ``scan_in`` bit through the scan flops' SI and QN pins, passing through
+buffers and inverters, to a ``scan_out`` bit. At the top, a lane instance is passed through by the lane's own
+chains. Every scan flop of the level must lie on exactly one chain, and chain ``k`` must end at ``scan_out[k]``.
+
+The netlist is then simulated in four states with ``scan_en`` high and the clock at the shift period of 10 ns.
+Each chain is given 0011 repeated eight times and then a single one between 16 zeros, chain ``k`` starting
+``5 k`` cycles late so that data leaking into another chain arrives at the wrong time. The check passes when every
+bit comes out of the matching ``scan_out`` exactly the chain's length later, inverted when the chain has an odd
+number of inversions. The script also reports the delay and polarity at which the pattern was seen, found from
+the simulation alone.
+
+The kit has no Verilog of its cells, so the cells are modelled from their Liberty functions at run time (in
+``build/checks``). The clock gate and the memories use the testbench models, and fillers and decaps, which have
+no pins, take empty modules.
+
+Four-state reset
+----------------
+
+The testbench starts the top with every register and both resets unknown. Both resets are asserted before the
+first rising edge of ``clk``, held for six ``pclk`` cycles, and released apart. Three APB transfers follow (a write
+of ABS_TOL, a read of STATUS and a write of COUNT 0 above its limit), and the run goes on for 400 ``clk`` cycles.
+Every control output is sampled at each falling edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - judged from
+     - must also be seen high
+   * - ``ld_ready``, ``res_valid``, ``chk_done``, ``chk_pass``
+     - 3 ``clk`` cycles after assertion
+     - ``ld_ready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - 3 ``pclk`` cycles after assertion
+     - both
+
+The data outputs (``res_data``, ``apb_prdata``) are not judged.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured as
+     - limit
+   * - SLVT share
+     - standard cells whose name ends in ``_SL`` over all standard cells, without taps, fillers and decaps. At
+       the top, once for its own cells and once with eight times the lane's routed cells.
+     - 35%
+   * - lane utilization
+     - standard cells with taps and the memories over the box around the rows. Reported at every stage and
+       judged after routing.
+     - 52%
+   * - plain channels
+     - gaps between neighbouring lane instances. A gap that holds rows is the hub's and is not judged.
+     - 12 um
+
+Last results
+------------
+
+Run on commit ``e439014`` with the lane's layout of the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``check-scan-lane``
+     - placed lane, 2,411 scan flops
+     - 4 passed, 0 failed. Chains of 602, 603, 603 and 603 flops, the first seen true and the others inverted,
+       each after exactly its length.
+   * - ``check-scan-lane`` with the routed netlist
+     - routed lane
+     - 4 passed, 0 failed. The same lengths, with 614, 605, 609 and 607 inversions since routing added
+       inverters to the chains, and the same polarities seen.
+   * - ``check-xprop``
+     - RTL top
+     - 6 passed, 0 failed. No unknown in 608 ``clk`` samples and 587 APB samples.
+   * - ``check-targets-lane``
+     - floorplan, placement, clock tree, routing
+     - 5 passed, 0 failed. SLVT 9.9% after routing. Utilization 45.3%, 45.5%, 47.1% and 47.2% by stage, of a
+       90.94 x 139.59 um core.
+   * - ``check-targets-spmv``
+     - placed top
+     - 1 passed, 1 failed. The top's DEF under ``build/spmv`` did not exist yet.
+
+Each check was also seen to fail on a damaged input in ``build/checks``:
+
+* Scan: a netlist with one SI pin left open fails chain 3 (it reaches nothing after 475 flops, nothing is seen
+  at ``scan_out[3]``, 128 flops are on no chain). Two SI nets swapped within one chain leave 226 flops on no
+  chain. Two SI nets swapped between chains 1 and 3 end each chain at the other's output, and the pattern is seen
+  513 and 693 cycles late.
+* Reset: an RTL copy whose ``spmv_apb`` drops the reset of the PSLVERR register fails ``apb_pslverr`` (unknown in
+  92 samples, first at 31.25 ns).
+* Targets: every LVT cell swapped for its SLVT twin gives 100% SLVT. The northern 40% of the rows removed give a
+  utilization of 78.1%. Lanes 5 to 7 moved 15 um east give a plain channel of 17.16 um.
+
+Not yet run: the scan check on the top, and the targets of the top's own DEF.
