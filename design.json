@@ -76,7 +76,9 @@
       "+test=stalls +seed=2 +case=rows",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=load_errors"
+      "+test=load_errors",
+      "+test=iterate",
+      "+test=special"
     ]
   },
   "spec": "doc/plan.rst",
