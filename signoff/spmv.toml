@@ -33,7 +33,59 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location in the layout flow"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "each lane releases the core reset through its own synchronizer, which the lane's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.u_control.u_apb.request", "u_hub.u_control.u_apb.acknowledge"]
+modes = ["func"]
+reason = "toggle handshake of the APB command crossing, two flops on each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.u_control.u_apb.u_apb_reset_sync.second_stage", "u_hub.u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "each domain sees the other's synchronized reset through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.u_control.u_apb.held_write", "u_hub.u_control.u_apb.held_word", "u_hub.u_control.u_apb.held_data", "u_hub.u_control.u_apb.count", "u_hub.u_control.u_apb.abs_tolerance", "u_hub.u_control.u_apb.rel_tolerance"]
+modes = ["func"]
+reason = "APB registers held while a request is open, taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.u_control.u_apb.response_data", "u_hub.u_control.u_apb.response_error"]
+modes = ["func"]
+reason = "core response held until the synchronized acknowledge lets the APB side take it"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,192 @@
+Top level floorplan
+===================
+
+The top is a strip. From west to east it holds the west column with the west station, L0 to L3 placed R0
+with their hub side east, the hub, L4 to L7 placed MY with their hub side west, and the east column with the
+east station. A 6 um channel runs along the whole north edge above the lanes. The lanes sit on the south edge
+of the die, and no rows run under or between them.
+
+The strip is written by ``flow/scripts/floorplan_top.py`` from the settings in ``flow/spmv/strip.toml`` and
+the size in the lane's LEF, so the figures below change in one place. They are those of a lane of
+92.016 x 140.670 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - west edge (um)
+     - width (um)
+   * - west column, west station
+     - 0.000
+     - 8.208
+   * - L0, L1, L2, L3 (R0)
+     - 8.208, 102.384, 196.560, 290.736
+     - 92.016 each
+   * - hub
+     - 382.752
+     - 56.184
+   * - L4, L5, L6, L7 (MY)
+     - 438.936, 533.112, 627.288, 721.464
+     - 92.016 each
+   * - east column, east station
+     - 813.480
+     - 8.184
+
+The die is 821.664 x 146.880 um, 5.6 times as long as it is tall.
+
+Sizes
+-----
+
+* Height: the lane's height plus the 6 um north channel, rounded up to whole rows of 0.27 um.
+* Channels: the plain channels between lanes are 2 um, rounded up to 2.160 um so that every lane origin stays
+  on a 0.432 um grid, a common multiple of the 0.054 um site and the 0.048 um M5 pitch. The specification's
+  limit is 12 um.
+* Mirrored lanes: the MY lanes move 0.024 um east, the part of the lane's width that is not a whole M5 pitch,
+  so that their north pins land on M5 tracks as those of the R0 lanes do.
+* Hub: 56 um. The first synthesis of the top, with the RTL of the time (ten-entry ingress buffers with
+  credits), gave about 23,600 cells of its own, against the specification's estimate of about 14,000. The
+  current RTL gives 18,760 cells with 6,985 registers. At placement the hub's cells, scan flops included, fill
+  47% of its 7,622 um2 of rows, and the clock tree and hold repair will bring that to about 55%. A trial global
+  route of the placed strip left no overflow.
+* End columns: 8 um each. The east station's result FIFO, its output multiplexer and the port buffers fill
+  28% of the column at placement, which leaves room for the hold buffers that the port paths will need. The
+  west column matches it.
+
+The lanes came out smaller than the first plan of about 105 x 146 um, so the strip is shorter and lower than
+the 900 x 156 um first planned. Every lane sits at the same height, so the lanes' pin plan (:doc:`floorplan`)
+joins facing pins straight across every channel.
+
+Ports
+-----
+
+No port stands on the north or south edge, where the neighbouring strips abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``ld_data``, ``ld_valid``, ``ld_ready``, ``apb_*``
+     - west
+     - that of the lane pin
+     - level with the pin of L0 that the port's station register or feedthrough serves
+   * - ``res_data``, ``res_valid``, ``res_ready``, ``chk_done``, ``chk_pass``
+     - east
+     - that of the lane pin
+     - level with the pin of L7 that the port's station register serves
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``scan_in``
+     - west
+     - M4
+     - spread over the north channel's stretch of the edge
+   * - ``scan_out``
+     - east
+     - M4
+     - spread over the north channel's stretch of the edge
+
+``flow/spmv/place_ports.tcl`` finds each data port's lane pin by tracing the netlist from the port through at
+most four cells, so that its wire runs straight across the end column. A data port that reaches no lane pin
+stops the flow.
+
+Fences and free space
+---------------------
+
+* West and east station: an exclusive region over each end column, 1 um clear of the end lane. It holds the
+  station's logic (traced from its registers through every net that touches no port), the buffers of the
+  ports on that edge, and the tie cells that hold the end lane's unused far-side inputs.
+* Hub: an exclusive region over the gap between L3 and L4, 1 um clear of both. It holds every other cell of the
+  synthesized netlist but the tie cells.
+* North channel: no fence. The clock, reset and scan enable trees and the tie cells go here.
+
+Each port gets its buffer (``BUFx4_ASAP7_75t_L``, kept from later changes) with the floorplan, so that the
+buffer joins its station.
+
+A cell that repair adds joins no group, and legalization would push it out of every fence into the north
+channel. In the first placements the buffers of timing-driven global placement went there, and a trial global
+route overflowed on 24,000 edges. Global placement therefore leaves the netlist alone, repair follows in the
+resize step, and before legalization each new cell joins the fence that it stands in
+(``flow/spmv/adopt_cells.tcl``). Every later legalization needs the same step.
+
+Channels
+--------
+
+The channels keep no rows: rows stop 1 um from the lanes' sides and 0.54 um above them, and taps stand at both
+ends of every row and every 25 um.
+
+* A net that joins two facing lane pins in one channel is kept from repair, which would buffer it in the north
+  channel. There are 5,340 of them.
+* The top down slot on the hub side of L0 to L2 and L5 to L7 has no source and is tied. One tie cell of each
+  kind per channel holds all 59 of a channel's inputs, so that one wire runs down the channel instead of one
+  wire a pin. Repair would split these ties again behind buffers, so they are kept as they are.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - top rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - top rows
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - top rows
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole strip, lanes included
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - whole strip
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - whole strip, supply pins
+
+The lanes bring their grid up as M6 straps, on which the top's M7 straps land. Cuts between M6 and M7 stand at
+least 0.078 um apart and those between M8 and M9 0.114 um, because the stock via arrays break the cut spacing
+rules there. The top's share of the static IR drop is 2.0%, and the drop has not been analyzed yet.
+
+Placement and scan
+------------------
+
+Global placement is timing-driven at a target density of 0.60. Before the clock tree exists, every top
+register is clocked as late as the lanes' registers (:doc:`clocking`).
+
+Every flop but the reset synchronizers' becomes a scan flop after the floorplan, and after global placement
+the flops are stitched by location into the four chains. Chain k runs from ``scan_in[k]`` through a quarter
+of the west station, the chains k of L0 to L3, a quarter of the hub, the chains k of L4 to L7 and a quarter of
+the east station to ``scan_out[k]``. No segment ends on a synchronizer's first stage. ``pclk`` registers share
+the hub's segments: in ``shift`` mode both clocks come from one tester clock, so the steps between the two
+domains are timed, hold included.
+
+Checks
+------
+
+The flow stops when a supply pin is left unconnected or a supply net falls apart, after the grid and again
+after placement. Sign-off's early run holds the constraints to their limits and fails on a name that matches
+nothing or an unconstrained endpoint. ``flow/scripts/check_top.py`` holds the placed top to this floorplan: the lanes at their origins and
+orientations, channels within the limit and free of cells, every port on its edge, the station and hub
+registers inside their fences, and signal routing up to M7. The equivalence check compares the placed netlist
+with the RTL, the lanes taken as boxes and ``scan_en`` held low. The chains are stitched in layout, so the scan
+outputs are left out on both sides, and in a copy of the netlist L0 and L4 take their scan inputs as the RTL
+joins them.

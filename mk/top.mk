@@ -1,0 +1,138 @@
+# Top level: synthesis against the lane's timing view, the strip floorplan and placement of spmv. Each stage keeps
+# its database and DEF and reruns when the content of its inputs changes (flow/scripts/stamp.py).
+
+include tools/top.mk
+
+TOP_BUILD := $(BUILD)/spmv
+TOP_THREADS := 4
+LANE_VIEWS ?= $(BUILD)/spmv_lane/views
+TOP_LANE_LEF = $(LANE_VIEWS)/spmv_lane.lef
+TOP_LANE_LIB = $(LANE_VIEWS)/spmv_lane_slow.lib
+
+.PHONY: top top-synth top-floorplan top-place top-check top-equiv top-clean
+top: top-place
+
+# SOURCES AND LIBRARIES
+# The lane is a library cell here, so its own modules and memories stay out of the sources.
+TOP_SOURCES := $(filter-out rtl/spmv_lane% rtl/spmv_sram_%,\
+	$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+TOP_LIBERTY = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(LANE_LIBERTY)) $(TOP_LANE_LIB)
+TOP_CELL_LEFS = $(filter-out %/fakeram_256x64.lef %/fakeram7_256x32.lef,$(LANE_CELL_LEFS)) $(TOP_LANE_LEF)
+TOP_SDC := constraints/spmv_func.sdc constraints/spmv_shift.sdc constraints/spmv_ports.sdc
+
+# SYNTHESIS
+$(TOP_BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth.tcl tools/tools.mk \
+		--value "$(TOP_LIBERTY)" --value "$(LANE_DONT_USE)"
+
+$(TOP_BUILD)/synth/spmv.v: $(TOP_BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/reports $(@D)/reference
+	mkdir -p $(@D)/stages $(@D)/reports $(@D)/reference
+	SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=spmv SYNTH_SOURCES="$(TOP_SOURCES)" \
+	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_TECH_LEF=$(LANE_TECH_LEF) SYNTH_CELL_LEFS="$(TOP_CELL_LEFS)" \
+	SYNTH_DONT_USE="$(LANE_DONT_USE)" SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_SDC=constraints/spmv_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	mv $@.tmp $@
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	$(call synth_reference,spmv,$(@D)/reference/ref.v,scan_out,$(TOP_SOURCES),$(TOP_LIBERTY)) \
+		> $(@D)/reference.log 2>&1 || (tail $(@D)/reference.log; exit 1)
+
+top-synth: $(TOP_BUILD)/synth/spmv.v
+
+# STRIP
+TOP_STRIP_INPUTS := flow/spmv/strip.toml flow/scripts/floorplan_top.py
+
+$(TOP_BUILD)/floorplan/strip.sha: FORCE
+	@$(STAMP) $@ $(TOP_STRIP_INPUTS) $(TOP_LANE_LEF)
+
+$(TOP_BUILD)/floorplan/geometry.tcl: $(TOP_BUILD)/floorplan/strip.sha
+	$(PYTHON) flow/scripts/floorplan_top.py flow/spmv/strip.toml --lef $(TOP_LANE_LEF) \
+		--make $(@D)/geometry.mk --tcl $@
+
+# LAYOUT FLOW
+# The stock flow runs each step named here, with the layout tool, the top's settings and its hooks.
+TOP_ORFS_HOME := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/spmv/base
+TOP_REPORTS := $(TOP_ORFS_HOME)/reports/asap7/spmv/base
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/spmv/config.mk) WORK_HOME=$(abspath $(TOP_ORFS_HOME)) \
+	SPMV_BUILD=$(abspath $(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS="$(LANE_DONT_USE)" $(FLOW_TOOL_VARS)
+
+# $(call top_export,STAGE,RESULT): the stage's database, constraints, DEF and netlist under build/spmv/STAGE.
+define top_export
+	mkdir -p $(TOP_BUILD)/$(1)
+	cp $(TOP_RESULTS)/$(2).odb $(TOP_BUILD)/$(1)/spmv.odb
+	cp $(TOP_RESULTS)/$(2).sdc $(TOP_BUILD)/$(1)/spmv.sdc
+	EXPORT_ODB=$(TOP_BUILD)/$(1)/spmv.odb EXPORT_OUT=$(TOP_BUILD)/$(1)/spmv \
+		$(TOP_LAYOUT_RUN) flow/spmv_lane/export.tcl > $(TOP_BUILD)/$(1)/export.log 2>&1 \
+		|| (tail $(TOP_BUILD)/$(1)/export.log; exit 1)
+endef
+
+# FLOORPLAN
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/spmv.v $(TOP_BUILD)/floorplan/geometry.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB) \
+	$(TOP_SDC) flow/spmv/config.mk flow/spmv/strip.tcl flow/spmv/place_lanes.tcl flow/spmv/place_ports.tcl \
+	flow/spmv/channels.tcl flow/spmv/place_regions.tcl flow/spmv/pdn.tcl flow/spmv_lane/scan_swap.tcl flow/spmv_lane/export.tcl \
+	tools/tools.mk
+
+$(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/spmv.v $(TOP_BUILD)/floorplan/geometry.tcl FORCE
+	@$(STAMP) $@ $(TOP_FLOORPLAN_INPUTS) --value "$(LANE_DONT_USE)"
+
+$(TOP_BUILD)/floorplan/spmv.def: $(TOP_BUILD)/floorplan.sha
+	rm -rf $(TOP_ORFS_HOME)
+	$(TOP_ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call top_export,floorplan,2_floorplan)
+
+top-floorplan: $(TOP_BUILD)/floorplan/spmv.def
+
+# PLACEMENT
+# The ports are placed with the floorplan, so the stock pin placement is replaced by a copy.
+TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan/spmv.odb $(TOP_BUILD)/floorplan/spmv.sdc flow/spmv/scan_stitch.tcl \
+	flow/spmv/adopt_cells.tcl flow/spmv/post_place.tcl flow/spmv/report_place.tcl flow/spmv_lane/supply_check.tcl \
+	flow/spmv/config.mk
+
+$(TOP_BUILD)/place.sha: $(TOP_BUILD)/floorplan/spmv.def FORCE
+	@$(STAMP) $@ $(TOP_PLACE_INPUTS)
+
+$(TOP_BUILD)/place/spmv.def: $(TOP_BUILD)/place.sha
+	rm -f $(TOP_RESULTS)/3_* $(TOP_BUILD)/place/*
+	$(TOP_ORFS) do-3_1_place_gp_skip_io
+	cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb
+	$(TOP_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	mkdir -p $(@D)
+	cp $(TOP_REPORTS)/3_place_*.txt $(@D)/
+	$(call top_export,place,3_place)
+	cat $(@D)/3_place_wns.txt $(@D)/3_place_interfaces.txt
+
+top-place: $(TOP_BUILD)/place/spmv.def
+
+# FLOORPLAN CHECK
+top-check: $(TOP_BUILD)/place/spmv.def
+	$(PYTHON) flow/scripts/check_top.py --def $< --geometry $(TOP_BUILD)/floorplan/geometry.tcl \
+		--strip flow/spmv/strip.toml --config flow/spmv/config.mk --limits signoff/spmv.limits.toml \
+		--lef $(TOP_LANE_LEF)
+
+# EQUIVALENCE
+# The placed netlist against the RTL that synthesis read, with the lanes as boxes and scan held off. The chains
+# are stitched in layout, so the scan outputs are taken off both sides, and in a copy of the netlist L0 and L4
+# take their scan inputs from where the RTL joins them.
+TOP_EQUIV := $(TOP_BUILD)/equiv
+
+top-equiv: $(TOP_BUILD)/place/spmv.def
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/inputs $(TOP_EQUIV)/work
+	cp $(TOP_BUILD)/synth/reference/ref.v* $(TOP_EQUIV)/inputs/
+	$(PYTHON) flow/scripts/drop_ports.py $(TOP_BUILD)/place/spmv.v --top spmv --port scan_out \
+		-o $(TOP_EQUIV)/work/net.v
+	$(PYTHON) flow/scripts/rejoin_pins.py $(TOP_EQUIV)/work/net.v --join u_lane0.scan_in=scan_in \
+		--join u_lane4.scan_in=u_lane3.scan_out -o $(TOP_EQUIV)/inputs/net.v
+	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQUIV)/inputs/stages
+	$(call top_equiv_job,$(TOP_EQUIV),spmv,'clk'$(comma) 'pclk',{scan_en: 0},$(abspath $(TOP_LIBERTY)))
+	cd $$(realpath $(TOP_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+top-clean:
+	rm -rf $(TOP_BUILD)
