@@ -8,6 +8,7 @@ LANE_THREADS := 6
 STAMP = $(PYTHON) flow/scripts/stamp.py
 
 .PHONY: lane lane-synth lane-plan lane-floorplan lane-place lane-timing lane-check lane-equiv lane-ci lane-picture \
+	lane-cts lane-route lane-gds lane-views lane-final \
 	lane-clean FORCE
 lane: lane-place lane-timing lane-check
 
@@ -159,3 +160,109 @@ lane-picture: $(LANE_BUILD)/place/spmv_lane.def
 
 lane-clean:
 	rm -rf $(LANE_BUILD)
+
+# CORNER REPORTS
+LANE_LIBERTY_FAST := $(subst _SS_,_FF_,$(LANE_LIBERTY))
+LANE_LIBERTY_TYPICAL := $(subst _SS_,_TT_,$(LANE_LIBERTY))
+
+# $(call lane_corners,STAGE,RESULT,PARASITICS): setup, hold and limits of a stage's database in each mode at the
+# slow and the fast corner, one session each, on placement estimates or a SPEF file.
+define lane_corners
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    liberty="$(LANE_LIBERTY)"; [ $$corner = fast ] && liberty="$(LANE_LIBERTY_FAST)"; \
+	    REPORT_ODB=$(LANE_RESULTS)/$(2).odb REPORT_SDC=constraints/spmv_lane_$$mode.sdc REPORT_LIBERTY="$$liberty" \
+	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_PARASITICS=$(3) FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYOUT_RUN) flow/spmv_lane/report_corners.tcl > $(LANE_BUILD)/$(1)/timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail $(LANE_BUILD)/$(1)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^TIMING" $(LANE_BUILD)/$(1)/timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+endef
+
+# $(call lane_extract,STAGE,RESULT): parasitics of a routed stage's database, in STAGE/spmv_lane.spef.
+define lane_extract
+	EXTRACT_ODB=$(LANE_RESULTS)/$(2).odb EXTRACT_SPEF=$(LANE_BUILD)/$(1)/spmv_lane.spef FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT_RUN) flow/spmv_lane/extract.tcl > $(LANE_BUILD)/$(1)/extract.log 2>&1 \
+		|| (tail $(LANE_BUILD)/$(1)/extract.log; exit 1)
+endef
+
+# CLOCK TREE
+# The tree, then setup and hold repair at both corners in the tree step's own hook.
+LANE_CTS_INPUTS := $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/spmv_lane/config.mk flow/spmv_lane/cts_prepare.tcl \
+	flow/spmv_lane/cts_repair.tcl flow/spmv_lane/report_corners.tcl
+
+# A floorplan run empties the flow's folder, so a stage whose database is gone runs again whatever its stamp says.
+$(LANE_BUILD)/cts.sha: $(LANE_BUILD)/place/spmv_lane.def FORCE
+	@[ -f $(LANE_RESULTS)/4_cts.odb ] || rm -f $@
+	@$(STAMP) $@ $(LANE_CTS_INPUTS)
+
+$(LANE_BUILD)/cts/spmv_lane.def: $(LANE_BUILD)/cts.sha
+	rm -f $(LANE_RESULTS)/4_* $(LANE_BUILD)/cts/*
+	$(LANE_ORFS) do-4_1_cts do-4_cts
+	$(call lane_export,cts,4_cts)
+	$(call lane_corners,cts,4_cts,placement)
+
+lane-cts: $(LANE_BUILD)/cts/spmv_lane.def
+
+# ROUTING
+# Global route with repair on its parasitics, detailed route, then filler cells in every gap of the rows.
+LANE_ROUTE_INPUTS := $(LANE_RESULTS)/4_cts.odb flow/spmv_lane/config.mk flow/spmv_lane/route_layers.tcl \
+	flow/spmv_lane/extract.tcl flow/spmv_lane/report_corners.tcl
+
+$(LANE_BUILD)/route.sha: $(LANE_BUILD)/cts/spmv_lane.def FORCE
+	@[ -f $(LANE_RESULTS)/5_route.odb ] || rm -f $@
+	@$(STAMP) $@ $(LANE_ROUTE_INPUTS)
+
+$(LANE_BUILD)/route/spmv_lane.def: $(LANE_BUILD)/route.sha
+	rm -f $(LANE_RESULTS)/5_* $(LANE_BUILD)/route/*
+	$(LANE_ORFS) do-5_1_grt
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call lane_export,route,5_route)
+	$(call lane_extract,route,5_route)
+	$(call lane_corners,route,5_route,$(LANE_BUILD)/route/spmv_lane.spef)
+
+lane-route: $(LANE_BUILD)/route/spmv_lane.def
+
+# GDS
+# The final report writes the database and the DEF before its extraction, and KLayout merges the cells' layouts
+# into the DEF. The memories have no layout of their own and stay empty cells.
+$(LANE_BUILD)/final/spmv_lane.gds: $(LANE_BUILD)/route/spmv_lane.def
+	rm -f $(LANE_RESULTS)/6_* $(LANE_BUILD)/final/*
+	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LANE_ORFS) do-gds
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.def $(@D)/spmv_lane.def
+	cp $(LANE_RESULTS)/6_final.v $(@D)/spmv_lane.v
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+lane-gds: $(LANE_BUILD)/final/spmv_lane.gds
+
+# VIEWS
+# Abstract, netlist, and timing view and SPEF at each corner, for the top. The view SDC is the functional one with
+# the port file in line and its set_driving_cell lines left out.
+LANE_VIEWS_DIR := $(LANE_BUILD)/views
+
+$(LANE_VIEWS_DIR)/spmv_lane.lef: $(LANE_BUILD)/final/spmv_lane.gds flow/spmv_lane/views.tcl $(LANE_SDC)
+	rm -rf $(LANE_VIEWS_DIR)
+	mkdir -p $(LANE_VIEWS_DIR)
+	sed -e '/^source constraints\/spmv_lane_ports.sdc/{r constraints/spmv_lane_ports.sdc' -e 'd}' \
+		constraints/spmv_lane_func.sdc | sed '/^set_driving_cell/d' > $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
+	! grep -E "set_driving_cell|^ *source +[^/ ]" $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
+	grep -q "set_input_delay" $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
+	for corner in fast typical slow; do \
+	  liberty="$(LANE_LIBERTY)"; \
+	  [ $$corner = fast ] && liberty="$(LANE_LIBERTY_FAST)"; \
+	  [ $$corner = typical ] && liberty="$(LANE_LIBERTY_TYPICAL)"; \
+	  VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEWS_DIR)/spmv_lane_views.sdc VIEW_LIBERTY="$$liberty" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) flow/spmv_lane/views.tcl > $(LANE_VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail $(LANE_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+lane-views: $(LANE_VIEWS_DIR)/spmv_lane.lef
+
+# FINAL
+# The GDS, the DEF and netlist that sign-off reads, the views for the top, and the routed lane's slack.
+lane-final: lane-gds lane-views
+	@grep -h "^TIMING" $(LANE_BUILD)/route/timing_*.log

@@ -36,3 +36,28 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/supply_check.tcl
+
+# CORNERS
+# Repair after the clock tree works on the slow and the fast corner together. The memories have a typical view
+# only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# Timing is repaired in the tree's own hook, after the constraints are read again with the built tree, so that
+# the port budgets count from the registers' real mean arrival. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_FLOW_SDC = $(PROJECT_ROOT)/constraints/spmv_lane_func.sdc
+export PRE_CTS_TCL = $(LANE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
+# Repair aims above zero by what the estimates before extraction missed by in trial runs (ps).
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+# Cells that the hook puts beside each memory input pin and on each feedthrough.
+export LANE_MEMORY_INPUT_BUFFER = BUFx2_ASAP7_75t_L
+export LANE_FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_L
+
+# GLOBAL ROUTE
+# The layer capacities are set before global routing, not with the floorplan, where the placer would read them.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route_layers.tcl
