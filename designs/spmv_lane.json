@@ -21,9 +21,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "spmv_tb",
     "instance": "dut.u_lane0",
@@ -43,15 +51,44 @@
       "tb/spmv_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=roundtrip",
+      "+test=onebank",
+      "+test=rows",
+      "+test=verdict",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=rows",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=load_errors",
+      "+test=iterate",
+      "+test=special"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/spmv_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spmv_lane/config.mk", "sdc": ["constraints/spmv_lane_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/spmv_lane/config.mk",
+    "sdc": [
+      "constraints/spmv_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,6 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-lane ci-lane-flow ci-early-lane ci-early-spmv
+CI_STEPS ?= ci-model ci-function-spmv ci-function-lane ci-lane-flow ci-checks ci-early-lane ci-early-spmv
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
 
@@ -35,11 +35,18 @@ ci-function-lane:
 ci-lane-flow:
 	$(MAKE) --no-print-directory lane-ci
 
+# OWN CHECKS
+# Scan shift through every chain of the placed lane, and no unknown control output after reset.
+ci-checks: ci-lane-flow
+	$(MAKE) --no-print-directory check-scan-lane check-xprop
+
 # EARLY SIGN-OFF
 ci-early-lane: ci-lane-flow
 	signoff run signoff/spmv_lane.toml --early $(BUILD)/spmv_lane/place/spmv_lane.def -j $(CI_THREADS) \
 		--out $(BUILD)/signoff/ci_lane_early
 
+# The top's synthesis reads the lane's timing view, so the lane is taken to its views first.
 ci-early-spmv:
+	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/spmv.toml --early $(BUILD)/spmv/synth/spmv.v -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv_early

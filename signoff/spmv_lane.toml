@@ -58,3 +58,8 @@ load_ff = 4.0
 scheme = "static"
 from = ["lane_id"]
 reason = "the top ties lane_id to the lane's position, and it never changes"
+
+[[allow]]
+what = "unread_input"
+names = ["gq_rsp[34]", "gq_rsp[33]", "gq_rsp[32]"]
+reason = "the 40-bit response format carries the answering bank; the lane matches responses by tag and needs no bank"
