@@ -57,8 +57,8 @@ module spmv_apb
   logic core_lost;
 
   // The synchronizer leaves reset showing the core alive, so that the first
-  // transfer after presetn is served. If the core is in fact in reset, the
-  // request is answered with PSLVERR once it is seen.
+  // transfer after presetn is served. A core that is in fact in reset still
+  // answers it with PSLVERR.
   spmv_sync #(
     .RESET_VALUE(1'b1)
   ) u_core_alive_sync (
@@ -143,13 +143,12 @@ module spmv_apb
   assign rel_tolerance_held = rel_tolerance;
 
   // RESPONSE AND REQUEST
-  // A core access starts only when the crossing is settled (acknowledge seen
-  // equal to request), because a reset of the core leaves the acknowledge
-  // behind for a few cycles after rst_n is released.
-  // A waiting access gives up only when the core has been seen in reset for
-  // two cycles. The request then went out while rst_n was asserted, so the
-  // core will drop it. After a single low sample the reset may have ended
-  // before the request, and the core's own answer is awaited instead.
+  // A core access starts only once acknowledge_seen equals request, because a
+  // core reset leaves the acknowledge behind for a few cycles.
+  // A waiting access gives up after two samples of the core in reset. Its
+  // request then left while rst_n was asserted, and the core drops it. After
+  // one sample the reset may have ended before the request, so the core's
+  // own answer is awaited.
   logic        held_write;
   logic [5:0]  held_word;
   logic [6:0]  held_data;                           // write data bits 19:16 and 2:0
@@ -208,19 +207,21 @@ module spmv_apb
   assign apb_prdata = read_data;
 
   // CROSSING, CLK SIDE
-  // A request is taken only while the APB reset is seen released, and not in
-  // the first cycle after that. Both synchronizers leave a core reset
-  // together, and the extra cycle lets a request left over from before the
-  // core reset be dropped instead of served.
-  logic apb_alive;                                  // presetn released, as seen from clk
-  logic apb_alive_before;
-  logic live;
-  logic request_seen;
-  logic request_new;
-  logic access_valid;
-  logic access_write;
+  // Each request is captured and then served or dropped in the next cycle.
+  // It is served only while presetn is seen released, and not in the first
+  // cycle after that. Both synchronizers leave a core reset together, and
+  // the extra cycle drops a request that was left from before the reset.
+  logic       apb_alive;                            // presetn released, as seen from clk
+  logic       apb_alive_before;
+  logic       request_seen;
+  logic       request_new;
+  logic       access_valid;
+  logic       access_serve;
+  logic       access_apb_reset;                     // dropped because of presetn
+  logic       access_write;
   logic [5:0] access_word;
   logic [6:0] access_data;
+  logic       access_done;
 
   spmv_sync u_apb_alive_sync (
     .clk(clk),
@@ -236,9 +237,8 @@ module spmv_apb
     .q(request_seen)
   );
 
-  assign live = apb_alive & apb_alive_before;
   assign request_new = (request_seen != acknowledge) & !access_valid;
-  assign command_dropped = request_new & !apb_alive & held_write & (held_word == 6'd0);
+  assign access_done = access_valid & access_serve;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,16 +248,18 @@ module spmv_apb
       response_error <= 1'b1;
     end else begin
       apb_alive_before <= apb_alive;
-      access_valid <= request_new & live;
-      if (access_valid | (request_new & !live)) begin
+      access_valid <= request_new;
+      if (access_valid) begin
         acknowledge <= !acknowledge;
-        response_error <= !access_valid;
+        response_error <= !access_serve;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_new & live) begin
+    if (request_new) begin
+      access_serve <= apb_alive & apb_alive_before;
+      access_apb_reset <= !apb_alive;
       access_write <= held_write;
       access_word <= held_word;
       access_data <= held_data;
@@ -270,9 +272,10 @@ module spmv_apb
   logic                            response_clock;
 
   assign monitor_word = monitor;
-  assign command_valid = access_valid & access_write & (access_word == 6'd0);
+  assign command_valid = access_done & access_write & (access_word == 6'd0);
   assign command_code = access_data[2:0];
-  assign status_clear = {4{access_valid & access_write & (access_word == 6'd1)}} & access_data[6:3];
+  assign command_dropped = access_valid & access_apb_reset & access_write & (access_word == 6'd0);
+  assign status_clear = {4{access_done & access_write & (access_word == 6'd1)}} & access_data[6:3];
 
   always_comb begin
     case (access_word)
@@ -286,7 +289,7 @@ module spmv_apb
 
   spmv_clock_gate u_response_gate (
     .clk(clk),
-    .enable(access_valid | !rst_n),
+    .enable(access_done | !rst_n),
     .test_enable(scan_en),
     .gated_clk(response_clock)
   );

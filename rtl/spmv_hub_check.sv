@@ -20,16 +20,18 @@ module spmv_hub_check
   // STEPS
   // The adder takes a new operand pair every cycle and returns its sum two
   // cycles later, so the sum of y and c.x chains are interleaved in it.
-  //   0 to 15  operand of chain addition (step / 2 is the lane, step odd is c.x)
+  //   0 to 15  operand of a chain addition (step / 2 is the lane, odd steps c.x)
   //   17, 18   SUM_Y and SUM_CX out of the adder
-  //   18       SUM_Y - SUM_CX into the adder, REL_TOL * |SUM_CX| into the multiplier
-  //   21       difference out, product into the adder with ABS_TOL
-  //   24       tolerance out, verdict
+  //   19       SUM_Y - SUM_CX into the adder, REL_TOL * |SUM_CX| into the multiplier
+  //   21       difference out
+  //   22       product out, into the adder with ABS_TOL at 23
+  //   25       tolerance out, verdict
   localparam logic [4:0] STEP_IDLE = 5'd31;
   localparam logic [4:0] STEP_SUM_Y = 5'd17;
   localparam logic [4:0] STEP_SUM_CX = 5'd18;
   localparam logic [4:0] STEP_DIFFERENCE = 5'd21;
-  localparam logic [4:0] STEP_VERDICT = 5'd24;
+  localparam logic [4:0] STEP_PRODUCT = 5'd22;
+  localparam logic [4:0] STEP_VERDICT = 5'd25;
 
   logic [4:0] step;
 
@@ -79,7 +81,7 @@ module spmv_hub_check
   assign lane_sum_y = report_sum_y;
   assign lane_cx = report_cx;
   assign chain_step = !step[4];
-  assign operand_load = chain_step | (step == STEP_SUM_CX) | (step == STEP_DIFFERENCE);
+  assign operand_load = chain_step | (step == STEP_SUM_CX) | (step == STEP_PRODUCT);
 
   spmv_clock_gate u_operand_gate (
     .clk(clk),
@@ -106,7 +108,7 @@ module spmv_hub_check
     end else begin
       select_sum <= chain_step & (step[3:1] != 3'd0);
       select_sum_y <= (step == STEP_SUM_CX);
-      select_abs <= (step == STEP_DIFFERENCE);
+      select_abs <= (step == STEP_PRODUCT);
     end
   end
 
@@ -115,6 +117,8 @@ module spmv_hub_check
 
   // ARITHMETIC
   // Both units are scheduled by step, so their valid outputs are not used.
+  // The multiplier takes SUM_CX from its register rather than from the adder
+  // output, which already drives most of this block.
   logic add_valid_unused;
   logic multiply_valid_unused;
 
@@ -133,7 +137,7 @@ module spmv_hub_check
     .rst_n(rst_n),
     .in_valid(1'b1),
     .a(rel_tolerance),
-    .b({1'b0, sum[30:0]}),
+    .b({1'b0, sum_cx[30:0]}),
     .out_valid(multiply_valid_unused),
     .product(product)
   );

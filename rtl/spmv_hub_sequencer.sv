@@ -54,7 +54,8 @@ module spmv_hub_sequencer
   localparam logic [2:0] PHASE_CHECK = 3'd5;
   localparam logic [2:0] PHASE_READ_Y = 3'd6;
 
-  localparam logic [COUNT_W-1:0] VECTOR_WORDS = COUNT_W'(2 * ROWS * LANES / 4);
+  // A vector load counts two per beat, as a matrix lane counts its words.
+  localparam logic [COUNT_W-1:0] VECTOR_WORDS = COUNT_W'(2 * (ROWS * LANES / 4));
 
   logic [2:0]         phase;
   logic [3:0]         op;                           // command op broadcast in this cycle
@@ -66,7 +67,7 @@ module spmv_hub_sequencer
   logic               flag_rows;
   logic               flag_dropped;
   logic               done_low_seen;
-  logic [LANES-1:0]   lanes_left;                   // lanes of LOAD_A not started yet
+  logic [LANES-1:1]   lanes_left;                   // LOAD_A lanes still to start, never lane 0
   logic [2:0]         beat_lane;
   logic [COUNT_W-1:0] words_left;                   // of the lane, or of a vector load
 
@@ -123,7 +124,7 @@ module spmv_hub_sequencer
     end
   end
 
-  assign lanes_pending = (op == OP_START_A) ? lanes_nonzero : lanes_left;
+  assign lanes_pending = (op == OP_START_A) ? lanes_nonzero : {lanes_left, 1'b0};
 
   always_comb begin
     lane_next = '0;
@@ -137,6 +138,7 @@ module spmv_hub_sequencer
   assign advance = (op == OP_START_A) | (beat_taken & (phase == PHASE_LOAD_A) & segment_last);
 
   // BROADCAST
+  // The BEAT ops are the codes of their load phases plus 3.
   always_comb begin
     bc_op = op;
     if (beat_taken) begin
@@ -174,8 +176,9 @@ module spmv_hub_sequencer
         words_left <= words_left - COUNT_W'(2);
       end
       if (advance) begin
-        lanes_left <= lanes_pending;
-        lanes_left[lane_next] <= 1'b0;
+        for (int lane = 1; lane < LANES; lane++) begin
+          lanes_left[lane] <= lanes_pending[lane] & (lane_next != 3'(lane));
+        end
         beat_lane <= lane_next;
         words_left <= count[lane_next];
       end
