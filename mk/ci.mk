@@ -23,9 +23,9 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # FUNCTION
-# Mutants run on every landing since the testbench first passed.
+# Mutants run on every landing since the testbench first passed, coverage since RTL freeze.
 ci-function-spmv:
-	signoff run signoff/spmv.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv
+	signoff run signoff/spmv.toml --only lock,design,bench,mutants,coverage -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv
 
 ci-function-lane:
 	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
