@@ -124,8 +124,12 @@ RTL was written.
        to 230 ps left by the locked port budgets.
      - high
      - Register stations at the strip's ends, beyond L0 (load stream) and L7
-       (result stream with a credit-controlled FIFO, check status), on short
-       clock branches from the edge.
+       (result stream with a credit-controlled FIFO, check status), so that
+       the port paths hold only a port buffer, a short wire and a station
+       register. The port budgets count from the mean clock arrival of the
+       top's registers, so the stations are balanced with the hub rather
+       than put on short branches, which would leave them outside sign-off's
+       window around that mean.
      - port budgets at sign-off of the top; this change to the plan went
        through the same review (below)
    * - 13
