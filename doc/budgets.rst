@@ -141,5 +141,6 @@ the 5% of the period (62 ps) that the placed lane may miss. The tightest ends by
 
 The MAC path spends about 290 ps in the gather queue's output selection before the multiplier's first stage,
 whose partial products and adder tree take the rest of the period. Placement moves these figures by some 25 ps
-from run to run: the same netlist gave -1.8 ps on a placement with another power grid. They rest on placement parasitics, ideal clocks and the memories' typical-only view, so they
-are estimates until the routed lane is extracted.
+from run to run: the same netlist gave -1.8 ps on a placement with another power grid. They rest on placement parasitics, ideal clocks and the memories' typical-only view. Routed and
+extracted, sign-off gave +39.0 ps at SS and +8.6 ps of hold at FF (run record lane_05), still with the
+memories' typical-only view.

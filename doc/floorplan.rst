@@ -221,7 +221,8 @@ fell in the multipliers, at mid-band:
      - 0.85%
 
 A denser M6 helped little. We took 1.35 um, which costs a third of the M5 tracks, where routing uses 12%.
-These are estimates: sign-off measures the drop at the workload's power.
+These were estimates. Sign-off measured 0.12% on the routed lane at the workload's power (26.3 mW, run
+record lane_05), against the flow's own 0.82% at its default activity; the difference has not been traced.
 
 Scan
 ~~~~
@@ -241,6 +242,6 @@ or a supply pin is left unconnected. ``flow/scripts/check_floorplan.py`` then ho
 flow's settings to this plan: utilization, keep-outs, memory slots and orientation, pin sides, layers and
 tracks, routing layers up to M6, the SLVT share, the four chains and the ``scan_en`` tree.
 
-A trial global route of the latest placement (M2 to M6, 25% of each layer held back) left 8 gcell edges one
-track over capacity, 7 of them on M6 over ``u_matrix2`` beside the east channel. M6 was 53% used and M4 35%.
-The routing stage has still to clear them.
+A trial global route of the placement (M2 to M6, 25% of each layer held back) left 8 gcell edges one track
+over capacity, 7 of them on M6 over ``u_matrix2`` beside the east channel. The routing stage brought this down
+to one edge, one track over, with no detailed-route violation (run records lane_03 and lane_04).
