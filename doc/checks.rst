@@ -127,3 +127,63 @@ Each check was also seen to fail on a damaged input in ``build/checks``:
   utilization of 78.1%. Lanes 5 to 7 moved 15 um east give a plain channel of 17.16 um.
 
 Not yet run: the scan check on the top, and the targets of the top's own DEF.
+
+Flat netlist simulation
+-----------------------
+
+Sign-off simulates each level's own netlist with the levels below it as RTL. The flat netlist is the top's
+netlist with every lane instance taken as the lane's final netlist, and we run the top-level testbench on it
+ourselves. The run passes when the testbench closes with BENCH PASS and the gather round trip
+(``FIGURE round_trip_cycles``) is at most the specification's 9 cycles.
+
+The check reads:
+
+* the lane's final netlist (``build/spmv_lane/final/spmv_lane.v``, from ``make lane-final``),
+* the top's netlist of the latest stage that has one, in the order final, route, cts and place
+  (``FLAT_TOP_NETLIST``),
+* the kit's Liberty files, from which the cells are modelled at run time as for the scan check,
+* the memory and clock gate models in ``tb/models`` and the testbench ``tb/spmv_tb.sv``.
+
+Both netlists are copied into ``build/flat_sim`` before the build, because the back end may rewrite them
+during a run. The testbench holds ``scan_en`` and ``scan_in`` at 0. The simulator builds the design in its
+Verilator mode on four threads, in two states, with every register and memory word starting at a random value
+(``--x-initial unique``, ``+verilator+rand+reset+2``). The runs are ``+test=roundtrip`` and ``+test=workload`` at
+1.25 ns. A missing netlist, a failed build or a run longer than 900 s fails the check.
+
+.. code-block:: sh
+
+   make lane-final top-place
+   make flat-sim
+   make flat-sim FLAT_TOP_NETLIST=build/spmv/route/spmv.v FLAT_SIM_SEED=2
+
+The simulator command and its options are kept in ``tools/flat_sim.mk``.
+
+The last run was made on commit ``773b71c`` with the lane's final netlist of 17:36 (SHA-256 ``27263ae46653``,
+first 12 digits) and the top's final netlist of 18:18 (``4df87a2d1794``). The build took 42 s. The figures match
+the RTL testbench on the same commit cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``+test=roundtrip``
+     - BENCH PASS, round trip 8 cycles (limit 9) with every lane's monitor word as expected
+     - 56 s
+   * - ``+test=workload``
+     - BENCH PASS, block 1,763 cycles, x load 512 cycles, largest gather latency 41 cycles
+     - 64 s
+
+Earlier placed, clock tree and routed netlists of the top gave the same round trip of 8 cycles. The routed netlist keeps
+its filler cells, which take empty modules.
+
+The check was seen to fail on bad inputs in ``build/flat_sim/bad``:
+
+* A lane netlist with one inverter in the monitor's latency logic replaced by a buffer reads a round trip of
+  0 cycles, and every lane's monitor word mismatches (10 failed checks).
+* A lane netlist with one comma removed fails the build with a syntax error.
+* A missing top netlist, and a build folder with no top stage at all, fail before the build.
+* A run limit of 20 s stops the round trip run and fails it.
+
+Not run: the other testbench runs on the flat netlist, other seeds, and a four-state run.
