@@ -4,6 +4,10 @@ BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 8
 
+# The layout scripts read the flow's home from the environment.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 .PHONY: all help
 all: cases lane top
 
