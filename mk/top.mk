@@ -136,3 +136,127 @@ top-equiv: $(TOP_BUILD)/place/spmv.def
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# BACK END
+# Clock tree, routing and GDS run on more threads than the stages up to placement.
+TOP_BACK_THREADS := 8
+TOP_BACK_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_BACK_THREADS) TOP_BACK_END=1 CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)"
+TOP_LIBERTY_FAST = $(subst _SS_,_FF_,$(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(LANE_LIBERTY))) \
+	$(LANE_VIEWS)/spmv_lane_fast.lib
+
+.PHONY: top-cts top-route top-gds top-flat top-final
+
+# $(call top_corners,STAGE,RESULT,PARASITICS): setup, hold and limits of a stage's database in each mode at the
+# slow and the fast corner, one session each, on placement estimates or a SPEF file.
+define top_corners
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    liberty="$(TOP_LIBERTY)"; [ $$corner = fast ] && liberty="$(TOP_LIBERTY_FAST)"; \
+	    REPORT_ODB=$(TOP_RESULTS)/$(2).odb REPORT_SDC=constraints/spmv_$$mode.sdc REPORT_LIBERTY="$$liberty" \
+	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_PARASITICS=$(3) FLOW_HOME=$(FLOW_HOME) \
+	      $(TOP_BACK_RUN) flow/spmv/report_corners.tcl > $(TOP_BUILD)/$(1)/timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail $(TOP_BUILD)/$(1)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^TIMING" $(TOP_BUILD)/$(1)/timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+endef
+
+# CLOCK TREE
+# The tree for clk and pclk, then setup and hold repair at both corners in the tree step's own hook.
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(LANE_VIEWS)/spmv_lane_fast.lib flow/spmv/config.mk \
+	flow/spmv/cts_prepare.tcl flow/spmv/cts_repair.tcl flow/spmv/shift_hold.tcl flow/spmv/report_corners.tcl
+# The shift mode's hold repair aims as far above zero as the tree step's (ps).
+TOP_HOLD_MARGIN := 15
+
+# A floorplan run empties the flow's folder, so a stage whose database is gone runs again whatever its stamp says.
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place/spmv.def FORCE
+	@[ -f $(TOP_RESULTS)/4_cts.odb ] || rm -f $@
+	@$(STAMP) $@ $(TOP_CTS_INPUTS)
+
+$(TOP_BUILD)/cts/spmv.def: $(TOP_BUILD)/cts.sha
+	rm -f $(TOP_RESULTS)/4_* $(TOP_BUILD)/cts/*
+	$(TOP_BACK_ORFS) do-4_1_cts
+	mkdir -p $(TOP_BUILD)/cts
+	HOLD_ODB=$(TOP_RESULTS)/4_1_cts.odb HOLD_SDC=constraints/spmv_shift.sdc HOLD_LIBERTY_SLOW="$(TOP_LIBERTY)" \
+		HOLD_LIBERTY_FAST="$(TOP_LIBERTY_FAST)" HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) DONT_USE_CELLS="$(LANE_DONT_USE)" \
+		FLOW_HOME=$(FLOW_HOME) $(TOP_BACK_RUN) flow/spmv/shift_hold.tcl > $(TOP_BUILD)/cts/shift_hold.log 2>&1 \
+		|| (tail $(TOP_BUILD)/cts/shift_hold.log; exit 1)
+	grep "^shift hold" $(TOP_BUILD)/cts/shift_hold.log
+	$(TOP_BACK_ORFS) do-4_cts
+	$(call top_export,cts,4_cts)
+	$(call top_corners,cts,4_cts,placement)
+
+top-cts: $(TOP_BUILD)/cts/spmv.def
+
+# $(call top_extract,STAGE,RESULT): parasitics of a routed stage's database, in STAGE/spmv.spef.
+define top_extract
+	EXTRACT_ODB=$(TOP_RESULTS)/$(2).odb EXTRACT_SPEF=$(TOP_BUILD)/$(1)/spmv.spef FLOW_HOME=$(FLOW_HOME) \
+		$(TOP_BACK_RUN) flow/spmv/extract.tcl > $(TOP_BUILD)/$(1)/extract.log 2>&1 \
+		|| (tail $(TOP_BUILD)/$(1)/extract.log; exit 1)
+endef
+
+# ROUTING
+# Global and detailed route, then filler cells in every gap of the rows.
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.odb flow/spmv/config.mk flow/spmv/route_layers.tcl flow/spmv/extract.tcl \
+	flow/spmv/report_corners.tcl
+
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts/spmv.def FORCE
+	@[ -f $(TOP_RESULTS)/5_route.odb ] || rm -f $@
+	@$(STAMP) $@ $(TOP_ROUTE_INPUTS)
+
+$(TOP_BUILD)/route/spmv.def: $(TOP_BUILD)/route.sha
+	rm -f $(TOP_RESULTS)/5_* $(TOP_BUILD)/route/*
+	$(TOP_BACK_ORFS) do-5_1_grt
+	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_export,route,5_route)
+	$(call top_extract,route,5_route)
+	$(call top_corners,route,5_route,$(TOP_BUILD)/route/spmv.spef)
+
+top-route: $(TOP_BUILD)/route/spmv.def
+
+# GDS
+# The final report writes the database and the DEF before its extraction, and KLayout merges the cells' and the
+# eight lanes' layouts into the DEF.
+TOP_LANE_GDS = $(LANE_FINAL)/spmv_lane.gds
+LANE_FINAL ?= $(BUILD)/spmv_lane/final
+
+$(TOP_BUILD)/final/spmv.gds: $(TOP_BUILD)/route/spmv.def $(TOP_LANE_GDS) flow/spmv/final_layers.tcl
+	rm -f $(TOP_RESULTS)/6_* $(TOP_BUILD)/final/*
+	$(TOP_BACK_ORFS) LANE_FINAL=$(abspath $(LANE_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_BACK_ORFS) LANE_FINAL=$(abspath $(LANE_FINAL)) do-gds
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(@D)/spmv.def
+	cp $(TOP_RESULTS)/6_final.v $(@D)/spmv.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-gds: $(TOP_BUILD)/final/spmv.gds
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, the lanes' SPEF once for each copy, in each mode at the slow and
+# the fast corner. Each session fails on a missing input or a negative slack, and the target fails if any did.
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_KIT_MEMORIES := $(LANE_LIB)/fakeram_256x64.lib $(LANE_LIB)/fakeram7_256x32.lib
+
+top-flat: $(TOP_BUILD)/final/spmv.gds
+	rm -rf $(TOP_FLAT)
+	mkdir -p $(TOP_FLAT)
+	EXTRACT_ODB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$(TOP_FLAT)/spmv.spef EXTRACT_NETLIST=$(TOP_FLAT)/spmv.v \
+		FLOW_HOME=$(FLOW_HOME) $(TOP_BACK_RUN) flow/spmv/extract.tcl > $(TOP_FLAT)/extract.log 2>&1 \
+		|| (tail $(TOP_FLAT)/extract.log; exit 1)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    liberty="$(filter-out %/spmv_lane_slow.lib,$(TOP_LIBERTY))"; \
+	    [ $$corner = fast ] && liberty="$(filter-out %/spmv_lane_fast.lib,$(TOP_LIBERTY_FAST))"; \
+	    FLAT_LIBERTY="$$liberty $(TOP_KIT_MEMORIES)" FLAT_SDC=constraints/spmv_$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(TOP_FLAT)/spmv.v FLAT_TOP_SPEF=$(TOP_FLAT)/spmv.spef \
+	      FLAT_LANE_NETLIST=$(LANE_VIEWS)/spmv_lane.v FLAT_LANE_SPEF=$(LANE_VIEWS)/spmv_lane_$$corner.spef \
+	      FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(TOP_BACK_RUN) flow/spmv/flat_timing.tcl > $(TOP_FLAT)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FLAT" $(TOP_FLAT)/flat_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# FINAL
+top-final: top-gds top-flat

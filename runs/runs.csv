@@ -4,3 +4,7 @@ lane_02_clock_tree,spmv_lane,clock tree and repair,15.8,0,10.0,not routed,not ro
 lane_03_global_route,spmv_lane,global and detailed route,25.2,0,8.2,0,0,2080,da94728,2026-12-21
 lane_04_feedthrough_repeaters,spmv_lane,global and detailed route,25.0,0,8.8,1,0,2173,da94728,2026-12-21
 lane_05_signoff,spmv_lane,sign-off,39.0,0,8.6,1,0,2173,da94728,2026-12-21
+top_01_clock_tree,spmv,clock tree and repair,59.1,0,15.0,not routed,not routed,4990,773b71c,2026-12-21
+top_02_route,spmv,global and detailed route,68.1,0,10.5,0,0,4990,773b71c,2026-12-21
+lane_06_signoff_pass,spmv_lane,sign-off (recorded),39.0,0,8.6,1,0,2111,26a60c6,2026-12-21
+top_03_signoff,spmv,sign-off,73.5,0,9.4,0,16,4990,773b71c,2026-12-21

@@ -1,0 +1,88 @@
+# INPUTS
+# Both levels' routed netlists and parasitics, one mode and one corner a session, as sign-off times them.
+set inputs [concat $::env(FLAT_LIBERTY) [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+  $::env(FLAT_LANE_NETLIST) $::env(FLAT_LANE_SPEF) $::env(FLAT_SDC)]]
+foreach file $inputs {
+  if {![file isfile $file] || [file size $file] == 0} {
+    puts "FLAT missing input $file"
+    exit 2
+  }
+}
+set label "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
+
+# DESIGN
+foreach file $::env(FLAT_LIBERTY) {
+  read_liberty $file
+}
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design spmv
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == spmv_lane"] { get_full_name $cell }]]
+if {[llength $lanes] != 8} {
+  puts "FLAT the top holds [llength $lanes] lanes, not 8"
+  exit 2
+}
+
+# CONSTRAINTS
+# The memories' lower derate in the port file applies here, because their views are loaded.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+report_parasitic_annotation -report_unannotated
+
+# SLACK
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "FLAT %-11s %-18s setup %7.1f ps (total %8.1f), hold %6.1f ps (total %7.1f)" $label "all paths" \
+  $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min]]
+
+# BY BUS
+# A bus is every lane pin of its prefixes, in all eight lanes, so a path through a chain of feedthroughs counts
+# once, at its worst. The ports are the top's own.
+proc lane_pins {lanes prefixes} {
+  set pins {}
+  foreach lane $lanes {
+    foreach prefix $prefixes {
+      set pins [concat $pins [get_pins -quiet $lane/${prefix}*]]
+    }
+  }
+  return $pins
+}
+set buses [list \
+  gq_ [list -through [lane_pins $lanes {gq_ ftu_ ftd_}]] \
+  bs_ [list -through [lane_pins $lanes {bs_}]] \
+  rb_ [list -through [lane_pins $lanes {rb_}]] \
+  bc_ [list -through [lane_pins $lanes {bc_}]] \
+  xu_/xd_ [list -through [lane_pins $lanes {xu_ xd_}]] \
+  "input ports" [list -from [all_inputs]] \
+  "output ports" [list -to [all_outputs]]]
+foreach {bus selection} $buses {
+  if {![llength [lindex $selection 1]]} {
+    puts "FLAT bus $bus has no pins"
+    exit 2
+  }
+  foreach {check kind} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $check -sort_by_slack {*}$selection] 0]
+    if {$path eq ""} {
+      puts [format "FLAT %-11s %-18s %-5s no path" $label $bus $kind]
+      continue
+    }
+    puts [format "FLAT %-11s %-18s %-5s %7.1f ps  %s -> %s" $label $bus $kind [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay max -format full_clock_expanded -digits 1 {*}$selection
+  report_checks -path_delay min -format full_clock_expanded -digits 1 {*}$selection
+}
+
+# VERDICT
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT $label fails"
+  exit 1
+}
+puts "FLAT $label passes"
