@@ -12,5 +12,7 @@ Halloysite-SPMV
    floorplan
    floorplan_top
    clocking
+   bus_plan
+   checks
    design_review
    integration

@@ -28,9 +28,13 @@ sdc = ["constraints/spmv_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane4/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location in the layout flow"
+reason = "scan flops are swapped in and chains stitched by location in the layout flow, which puts the west station's and the hub's own chains ahead of L0 and L4"
+
+[[retimed]]
+registers = ["u_hub.u_control.u_check.*"]
+reason = "synthesis restructures the checksum compare's FP adder and multiplier stages; the placed netlist is proved equal to the RTL by the project's equivalence run (make top-equiv)"
 
 [[crossing]]
 scheme = "other"
