@@ -9,10 +9,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all help
-all: cases lane top
+all: cases lane-final top-gds views
 
 help:
-	@echo "targets: model cases test sim lane top signoff ci"
+	@echo "targets: all (cases, both levels to GDS, views), model, cases, model-test, ci, lane-final, top-final, views, signoff, picture"
 
 -include tools/*.mk
 -include mk/*.mk
