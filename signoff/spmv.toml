@@ -27,10 +27,10 @@ name = "shift"
 sdc = ["constraints/spmv_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane4/scan_in*"]
+hold = { scan_en = 0, "u_lane0/scan_in*" = 0, "u_lane4/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location in the layout flow, which puts the west station's and the hub's own chains ahead of L0 and L4"
+reason = "scan flops are swapped in and chains stitched by location in the layout flow, which puts the west station's and the hub's own chains ahead of L0 and L4; with scan_en at 0 no lane reads its scan inputs"
 
 [[retimed]]
 registers = ["u_hub.u_control.u_check.*"]
