@@ -1,6 +1,7 @@
 # BENCH RUNS
 # The runs are the plusargs entries of the bench in design.json, each with the clock period last,
 # as sign-off runs them. A run passes when the last line that the bench prints is BENCH PASS.
+# BENCH_DESIGN selects another design file, such as a later release's.
 
 BUILD ?= build
 PYTHON ?= python3
@@ -9,8 +10,9 @@ BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.25
 BENCH_EXTRA ?=
 BENCH_SEED ?= 1
+BENCH_DESIGN ?= design.json
 
-design_key = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+design_key = $(shell $(PYTHON) -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
 
 BENCH_TOP := $(call design_key,[d['bench']['top']])
 BENCH_DESIGN_FILES ?= $(call design_key,d['files'])
@@ -28,9 +30,9 @@ POPPY_DIR = $(BENCH_DIR)/poppy
 
 bench: bench-verilator
 
-$(BENCH_DIR)/runs.txt: design.json
+$(BENCH_DIR)/runs.txt: $(BENCH_DESIGN)
 	@mkdir -p $(@D)
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))" > $@
 
 $(VERILATOR_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(VERILATOR_DIR)
