@@ -286,3 +286,146 @@ Each was worked to its cause before a fix.
      - Pitch widened from 1.35 to 2.688 um on sign-off's figure
        (:doc:`floorplan`, Power grid).
      - sign-off ir check, 0.23% on the redrawn lane; run record lane_07
+
+Release 1.1 change
+------------------
+
+The CHECKS register of release 1.1 (:doc:`interface`) was reviewed by one
+reviewer who had no part in it, given the requirements, the Interface and
+the change. The review ran while the RTL patch was in draft, and the
+reviewer read the draft and ran it in a unit bench of ``spmv_apb`` alone.
+Findings 24 to 35 are that review's, and findings 36 to 40 were known
+before it. The reviewer found the decode (no alias of word 18 among the
+other addresses), the count on the rise, the FAILED rule, the wrap and
+both resets correct in the unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - A driver that takes only the FAILED difference sees no failure on a
+       release 1.0 block, where 0x048 reads zero, or after a ``rst_n`` it
+       did not see (old 0x0005_0120, new 0x0000_0003).
+     - medium
+     - The Interface tells the driver to compare the DONE difference with
+       the blocks it ran to the end and to take a new baseline after a
+       core reset.
+     - ``+test=iterate``, ``+test=core_reset``
+   * - 25
+     - The Interface gave no shortest time between two checks, so the
+       driver's read interval had no basis.
+     - medium
+     - Every check needs its own LOAD_X of 512 beats, so two rises of
+       ``chk_done`` are at least 512 cycles apart and DONE cannot wrap in
+       less than 41.9 ms at 800 MHz (:doc:`interface`, Check counts).
+     - counter unit bench across the wrap (``make check-checks-wrap``)
+   * - 26
+     - CHECKS changes one core cycle after STATUS.CHK_DONE, at the edge at
+       which the ``chk_done`` port rises. A cycle-exact reading of "the
+       event that sets STATUS.CHK_DONE" would expect the same edge.
+     - low
+     - The Interface states the edge. Software cannot see the cycle, since
+       two reads are at least four ``pclk`` cycles apart.
+     - ``+test=iterate`` sweep of reads across the rise
+   * - 27
+     - A core read that the core has served when ``rst_n`` asserts can
+       reach ``apb_prdata`` partly cleared and without PSLVERR, since the
+       response register clears in reset. This is release 1.0 behaviour
+       for every core register.
+     - medium
+     - Not changed in release 1.1, which changes no other register. Listed
+       as a known weakness in the README.
+     - not covered; a flat-netlist run stepping ``rst_n`` across the end of
+       a read is not part of the checks
+   * - 28
+     - A CHECKS read while the core is in reset ends with PSLVERR but
+       carries the last value read.
+     - low
+     - The Interface says that data is void with PSLVERR, as for every core
+       register.
+     - ``+test=core_reset``
+   * - 29
+     - Synthesis of the patched RTL gives plain flops, and a plain flop on
+       no chain would not show in the scan check.
+     - high
+     - The ECO stage places the new registers as scan flops and joins them
+       to a hub chain.
+     - ``make eco-check-scan`` (chain lengths); frozen clock_tree
+   * - 30
+     - The new flops join one chain, whose length and output polarity then
+       differ from the Integration notes' table.
+     - medium
+     - The table gives release 1.1's lengths from the scan check.
+     - ``make eco-check-scan``
+   * - 31
+     - Cells that repair adds join no fence, and legalization pushes them
+       into the north channel.
+     - high
+     - Every new cell joins the fence it stands in before each
+       legalization, and the fillers beside it give way.
+     - sign-off placement and frozen checks of ``spmv_eco1``
+   * - 32
+     - The new sinks load the ``chk_done`` and ``chk_pass`` nets, which
+       already run to the east station in one cycle.
+     - medium
+     - Repair buffers only what the ECO changed, and the slack of the
+       routed ECO is compared with release 1.0's.
+     - sign-off slack check of ``spmv_eco1``; ``make eco-flat``
+   * - 33
+     - Hanging all new flops on one or two leaves of the ``clk`` tree
+       would raise slew and skew on released paths.
+     - medium
+     - At most six new flops on a leaf, each on the nearest leaf that is
+       not gated.
+     - sign-off clocks and slack checks; ``make eco-clock-levels``
+   * - 34
+     - Reconnecting a fresh synthesis onto the released netlist by hand
+       could swap bits unseen by an RTL bench.
+     - high
+     - The plan is computed, not hand-made, and the routed netlist is
+       proved equal to the patched synthesis.
+     - sign-off equiv and rtl checks of ``spmv_eco1``
+   * - 35
+     - Release 1.0's bench never reads 0x048, so every fault in the new
+       logic would survive it.
+     - high
+     - New cases in the existing runs, and five planted faults.
+     - sign-off bench and faults checks of ``spmv_eco1``
+   * - 36
+     - The bench is at sign-off's limit of twelve runs.
+     - medium
+     - The new cases go into existing runs (verdict, iterate, core_reset,
+       apb_reset, load_errors, workload).
+     - sign-off design and bench checks of ``spmv_eco1``
+   * - 37
+     - Deleting fillers and adding cells conflicts with frozen placement,
+       and new cells could stand outside the hub's fence.
+     - medium
+     - Only fillers are deleted under the new cells, released cells are
+       locked while new cells are legalized, and the cells of the replaced
+       cones are listed with their reason.
+     - sign-off frozen and placement checks of ``spmv_eco1``
+   * - 38
+     - A clear written after a read would lose a check that ended between
+       the two.
+     - medium
+     - The counters run free and the driver takes differences.
+     - ``+test=iterate``
+   * - 39
+     - The record check needs a recorded run before the clean-checkout run.
+     - low
+     - Release order: recorded whole run, then ``make signoff`` from a
+       clean checkout, then the release run.
+     - run records of release 1.1
+   * - 40
+     - The mutant draw may hold no mutant of the new logic.
+     - medium
+     - Five planted faults on the new logic, each of which must fail the
+       bench.
+     - sign-off faults check of ``spmv_eco1``

@@ -347,6 +347,13 @@ core has answered, about six ``pclk`` cycles.
      - R
      - core
      - FP32 c.x of the last check
+   * - 0x048
+     - CHECKS
+     - R
+     - core
+     - from release 1.1. Bits 15:0 DONE: checks that have ended since
+       ``rst_n``, modulo 65,536. Bits 31:16 FAILED: those of them that ended
+       with ``chk_pass`` low, modulo 65,536. Writes are ignored.
    * - 0x080 + 4 L
      - MONITOR L
      - R
@@ -397,6 +404,41 @@ STATUS:
 Other addresses read as zero, and writes to them are ignored. Every transfer
 ends with PSLVERR low except those stated here.
 
+Check counts
+------------
+
+From release 1.1, the driver learns the verdicts of many blocks from one
+read of CHECKS instead of a STATUS read after every block. A check is
+counted once, in the core cycle in which ``chk_done`` rises, and both halves
+of a read are taken in the same core cycle, so a read never shows DONE after
+a check together with FAILED from before it. The count changes at the clock edge at
+which the ``chk_done`` port rises, one core cycle after STATUS.CHK_DONE is
+set. A read served in that cycle shows the count from before the check, but
+a CHECKS read that starts after a STATUS read showing CHK_DONE includes it.
+
+The counters run free and are never cleared by software. The driver keeps
+its last read and takes the difference of two reads, each half modulo
+65,536, as the number of checks and of failed checks in between. No check
+can therefore fall between a read and a clear.
+
+The difference is exact while fewer than 65,536 checks end between two
+reads. Every check needs its own LOAD_X, whose 512 beats take at least 512
+cycles, and compute and check follow the last beat, so two checks end at
+least 512 cycles apart. 65,536 checks take at least 65,536 x 512 =
+33,554,432 cycles, which is 41.9 ms at 800 MHz. The driver must read CHECKS
+more often than that. With full blocks of 1,024 words in every lane, each
+block takes up to 512 + 1,821 = 2,333 cycles from the first x beat, and the
+interval is longer in proportion, but the driver cannot rely on it for
+smaller blocks.
+
+The driver compares the DONE difference with the number of LOAD_X commands
+that it ran to the end since its last read. A mismatch means a check that
+the driver did not expect, or one that ``rst_n`` cut short, and is handled
+as a failed iteration. After a core reset, and on a block whose CHECKS reads
+zero after a completed check (release 1.0, where 0x048 reads zero), the
+driver takes a new baseline. As for every core register, the data of a read
+that ends with PSLVERR is void.
+
 Resets
 ------
 
@@ -407,7 +449,8 @@ after the release.
 ``rst_n`` alone:
 
 * resets every ``clk`` register: A, c and y become not valid, the phase is
-  idle, the STATUS flags clear, ``chk_done`` falls;
+  idle, the STATUS flags clear, ``chk_done`` falls, and CHECKS (from release
+  1.1) reads zero;
 * drops ``ld_ready`` and ``res_valid`` as soon as it asserts;
 * leaves the APB registers (ABS_TOL, REL_TOL, COUNT) as they are;
 * a core access (COMMAND, STATUS and the other core registers) while the
@@ -417,7 +460,7 @@ after the release.
 
 ``presetn`` alone:
 
-* resets the APB registers;
+* resets the APB registers and leaves CHECKS (from release 1.1) as it is;
 * holds ``apb_pready`` low while it is asserted;
 * a block in progress completes with the counts and tolerances that were
   copied at its command, and a matrix already loaded keeps its counts;

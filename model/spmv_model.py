@@ -311,3 +311,38 @@ def result_beats(y):
         first_row = ROWS_PER_LANE * lane + 4 * (beat // LANES)
         beats.append(sum(y[first_row + element] << (32 * element) for element in range(4)))
     return beats
+
+
+# CHECK COUNTERS
+# CHECKS exists from release 1.1.
+CHECKS_MODULUS = 1 << 16
+
+
+class CheckCounters:
+    """CHECKS: DONE in bits 15:0 and FAILED in bits 31:16, each modulo 65,536.
+
+    Only rst_n clears the counts. presetn and writes to CHECKS leave them.
+    """
+
+    def __init__(self):
+        self.done = 0
+        self.failed = 0
+
+    def check_ended(self, passed):
+        self.done = (self.done + 1) % CHECKS_MODULUS
+        if not passed:
+            self.failed = (self.failed + 1) % CHECKS_MODULUS
+
+    def core_reset(self):
+        self.done = 0
+        self.failed = 0
+
+    def word(self):
+        return (self.failed << 16) | self.done
+
+
+def checks_since(newer, older):
+    """Checks and failed checks between two CHECKS reads, as the driver takes them."""
+    done = ((newer & 0xFFFF) - (older & 0xFFFF)) % CHECKS_MODULUS
+    failed = ((newer >> 16) - (older >> 16)) % CHECKS_MODULUS
+    return done, failed

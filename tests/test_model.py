@@ -539,3 +539,41 @@ def test_case_contents():
 
     counts, _, _, _, _, _ = read_case("small")
     assert counts == [64] * 8
+
+
+# CHECK COUNTERS
+def test_check_counters_follow_the_verdicts():
+    counters = model.CheckCounters()
+    assert counters.word() == 0
+    sums = [(0x3F800000, 0x3F800000), (0x3F800000, 0x40000000), (0x7F800000, 0x7F800000), (0x40400000, 0x40400000)]
+    verdicts = [model.check(sum_y, sum_cx, 0, 0) for sum_y, sum_cx in sums]
+    assert verdicts == [1, 0, 0, 1]
+    for verdict in verdicts:
+        counters.check_ended(verdict)
+    assert counters.word() == 0x0002_0004
+    counters.core_reset()
+    assert counters.word() == 0
+
+
+def test_check_counters_wrap():
+    counters = model.CheckCounters()
+    generator = random.Random(7)
+    done = failed = 0
+    first = counters.word()
+    for _ in range(90000):
+        passed = generator.random() < 0.2
+        counters.check_ended(passed)
+        done += 1
+        failed += 0 if passed else 1
+        if done in (65535, 65536, 65537) or failed in (65535, 65536, 65537):
+            assert counters.word() == ((failed % 65536) << 16) | (done % 65536)
+    assert failed > 65536
+    assert counters.word() == ((failed - 65536) << 16) | (done - 65536)
+    assert model.checks_since(counters.word(), first) == (done - 65536, failed - 65536)
+
+
+def test_checks_since_across_the_wrap():
+    assert model.checks_since(0x0001_0002, 0xFFFF_FFFE) == (4, 2)
+    assert model.checks_since(0x0003_0005, 0x0003_0005) == (0, 0)
+    assert model.checks_since(0x0000_0000, 0x0000_FFFF) == (1, 0)
+    assert model.checks_since(0x1234_0000, 0x1234_FFFF) == (1, 0)
