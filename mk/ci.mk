@@ -1,6 +1,6 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-lane ci-lane-flow ci-checks ci-early-lane ci-early-spmv
+CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-lane ci-lane-flow ci-checks ci-early-lane ci-early-spmv
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
 
@@ -26,6 +26,12 @@ ci-model:
 # Mutants run on every landing since the testbench first passed, coverage since RTL freeze.
 ci-function-spmv:
 	signoff run signoff/spmv.toml --only lock,design,bench,mutants,coverage -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv
+
+# Release 1.1's patched RTL and testbench, and the counter's wrap.
+ci-function-eco1:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/spmv_eco1.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco1
+	$(MAKE) --no-print-directory check-checks-wrap
 
 ci-function-lane:
 	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
