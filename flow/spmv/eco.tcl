@@ -329,16 +329,12 @@ global_connect
 legalize
 
 # REPAIR
-# Released cells keep their size, so repair buffers or sizes only what the ECO added.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isBlock] && ![string match FILLER_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+set held [hold_released $start_cells 1]
+puts $report "repair_nets_held $held"
 estimate_parasitics -placement
 puts [format "eco setup before repair: %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 repair_design
@@ -346,11 +342,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold -hold_margin $
 legalize
 estimate_parasitics -placement
 puts [format "eco setup after repair: %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isBlock] && ![string match FILLER_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
+hold_released $start_cells 0
 
 # NAMES
 # Cells that repair added take the ECO's prefix, so that they are told apart from the released ones.

@@ -152,3 +152,32 @@ proc check_released {} {
   puts $report "start_cells_changed $changed"
   return $changed
 }
+
+# REPAIR SCOPE
+# Repair may size and buffer only what the ECO changed: released cells keep their size, and every net without a
+# pin on a new cell is held as it is. Without this, estimates on the routed layout send repair to released nets
+# that the change never touched.
+proc hold_released {released value} {
+  global block
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && ![$inst isBlock] && ![[$inst getMaster] isFiller]} {
+      $inst setDoNotTouch $value
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $released [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      $net setDoNotTouch $value
+      incr held
+    }
+  }
+  return $held
+}

@@ -15,23 +15,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-dict for {name state} $released {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isBlock]} {
-    $inst setDoNotTouch 1
-  }
-}
+set held [hold_released $released 1]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 puts [format "eco shift hold before repair: slow %.1f ps, fast %.1f ps" [sta::worst_slack -min -corner slow] \
   [sta::worst_slack -min -corner fast]]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 legalize
-dict for {name state} $released {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isBlock]} {
-    $inst setDoNotTouch 0
-  }
-}
+hold_released $released 0
 
 # NAMES
 set added_here {}
