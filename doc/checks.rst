@@ -202,3 +202,53 @@ The check was seen to fail on bad inputs in ``build/flat_sim/bad``:
 * A run limit of 20 s stops the round trip run and fails it.
 
 Not run: the other testbench runs on the flat netlist, other seeds, and a four-state run.
+
+Release 1.1
+-----------
+
+Release 1.1 runs the same checks on the ECO's layout, the patched RTL and the patched testbench, each through a
+target of ``mk/eco.mk`` with a folder of its own under ``build/eco``, and adds the counter's wrap, the frozen
+table and release 1.0's layout digests. ``make signoff`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result at commit ca9d9b0
+   * - ``check-release-1-0``
+     - release 1.0's built layouts, netlists and views against ``runs/release_1_0_hashes.csv``
+     - 30 files match (GDS digests leave out the stream dates only)
+   * - ``eco-frozen-check``
+     - the ECO's change list against ``signoff/spmv_eco1.frozen.toml``
+     - equal
+   * - ``eco-check-scan``
+     - ECO'd strip with the lane's netlist in all eight places, 26,298 scan flops
+     - 4 passed, 0 failed. Chains of 6,559, 6,569, 6,568 and 6,602 flops, chain 3 now true.
+   * - ``eco-check-xprop``
+     - patched RTL top
+     - 6 passed, 0 failed
+   * - ``eco-check-wrap`` (``check-checks-wrap``)
+     - patched ``spmv_apb`` alone, 90,000 checks, three quarters failing, seeds 1 and 2
+     - both seeds pass, 25 CHECKS reads each, through both halves' wrap at 65,536
+   * - ``eco-flat``
+     - ECO'd strip and the lane, both modes, SS and FF
+     - every session passes. func: setup +32.2 ps (SS), hold +8.3 ps (FF). shift: hold +24.7 ps (SS),
+       +8.3 ps (FF)
+   * - ``eco-clock-levels``
+     - the same, functional mode
+     - lanes' flops -8.1 to +12.7 ps from the top's 6,809 registers at SS, -2.1 to +12.6 ps at FF (limit 50)
+   * - ``eco-flat-sim``
+     - ECO'd strip's netlist (``46aab8485bb1``) with the lane's (``037ccf8f94ec``), patched testbench
+     - roundtrip: round trip 8 cycles (limit 9). workload: results match the reference model, and CHECKS
+       reads 0x0000_0001 after it
+   * - ``eco-views``
+     - the ECO's database, release 1.0's lane views
+     - every view reads back. The strip's LEF equals release 1.0's byte for byte.
+
+The counter's wrap needs more checks than the testbench can run, so the unit bench
+``tests/unit/checks`` drives the patched ``spmv_apb`` directly, with STATUS bits 8 and 9 as the sequencer drives
+them, and reads CHECKS through APB around both wraps. With the counter cut to 15 bits in a scratch copy it fails
+from check 40,001. ``eco-frozen-check`` fails on a change list with one removed cell more, and
+``check-release-1-0`` fails on a layout with one coordinate moved, a missing view and a cut GDS. The flat
+simulation, scan and view checks keep the failing inputs of release 1.0's section above.

@@ -251,12 +251,14 @@ not in the RTL.
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 6,569
-     - inverted
+     - 6,602 (release 1.0: 6,569)
+     - true (release 1.0: inverted)
 
-The lengths are those of ``make check-scan-spmv`` on the final netlists
-(run record signoff_make_1). The chains are stitched by location, so the
-lengths follow the layout.
+The lengths are those of ``make eco-check-scan`` on release 1.1's final
+netlists, and of ``make check-scan-spmv`` on release 1.0's (run record
+signoff_make_1). The chains are stitched by location, so the lengths follow
+the layout. Release 1.1 adds its 33 new registers to chain 3, and since
+every scan flop inverts, chain 3's output is no longer inverted.
 
 In ``shift`` mode ``scan_en`` is high, both clocks run at 10 ns (100 MHz)
 and ``scan_en`` also opens every clock gate. ``scan_en`` is held by case
@@ -327,6 +329,32 @@ The figures of the final layout are taken from these commands.
      - ``make signoff``
      - each level's sign-off figures
 
+Release 1.1
+-----------
+
+Release 1.1 adds the CHECKS register (0x048, :doc:`interface`), with counts
+of the checks that ended and of those that failed, so that the driver reads
+the verdicts of many blocks at once. It is made as an ECO on release 1.0's
+routed strip: the outline, the pins, the lanes and the clock tree are
+release 1.0's, and the new logic stands in the hub (run record
+eco1_01_counters). No port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - take again for 1.1
+   * - ``spmv.gds``, ``spmv.v``, ``spmv_<corner>.spef``, ``spmv_<corner>.lib``,
+       ``spmv_func.sdc``, ``spmv_shift.sdc``
+     - yes, from ``build/eco/views`` (``make eco-views``)
+   * - ``spmv.lef``
+     - no: ``make eco-views`` fails unless it equals release 1.0's byte for
+       byte
+   * - the lane's views
+     - no: the lane is release 1.0's
+
+The test program must expect 6,602 flops and a true output on chain 3.
+
 Software sequence
 -----------------
 
@@ -342,7 +370,10 @@ can be started as soon as the write completes. One solve goes as follows:
    ABS_TOL and REL_TOL if they change, write LOAD_X and send the 512 beats
    of x.
 #. Wait for ``chk_done`` (or STATUS.CHK_DONE) and read ``chk_pass``.
-   SUM_Y, SUM_CX and the MONITOR registers can be read at this point.
+   SUM_Y, SUM_CX and the MONITOR registers can be read at this point. From
+   release 1.1, a driver that runs many blocks can skip this read and read
+   CHECKS once per iteration instead, comparing the DONE difference with the
+   blocks it ran (:doc:`interface`, Check counts).
 #. Write READ_Y and let the vector engine take the 512 result beats. Wait for
    STATUS to show the phase idle before the next LOAD_X.
 #. Check the sticky STATUS flags (COUNT, PHASE_ERR, ROWS, DROPPED) and clear
