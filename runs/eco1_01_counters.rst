@@ -122,6 +122,12 @@ Attempts
    channel and 25 hold buffers on ``u_hub.u_load`` paths. Repair now holds every net without a pin on a new
    cell, and the cells added fell from 912 to 880.
 
+The plan was seen to miss changes without its bias: plain random vectors found 52 of the 82 inputs, since a
+whole address word rarely meets 18, and the biased address alone found only the 32 ``response_data`` inputs,
+because the decode takes the address through the lanes' feedthrough buses, which were then free inputs. With the
+bias and the feedthroughs simulated as wires, two seeds gave the same 82. It fails when a released register
+is missing from the patched netlist (a renamed ``read_data[0]`` stopped it).
+
 Not checked here
 ----------------
 

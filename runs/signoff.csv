@@ -15,6 +15,22 @@ spmv,setup_slack_ns,0.059513
 spmv,synth_cells,18779
 spmv,timed_endpoints,31816
 spmv,wire_length_um,317836
+spmv_eco1,bench_block_cycles,1763
+spmv_eco1,bench_round_trip_cycles,8
+spmv_eco1,bench_xload_cycles,512
+spmv_eco1,cell_area_um2,5006.95
+spmv_eco1,core_area_um2,112674
+spmv_eco1,die_area_um2,112674
+spmv_eco1,excepted_endpoints,642
+spmv_eco1,exceptions,9
+spmv_eco1,hold_slack_ns,0.00974
+spmv_eco1,max_delays_ns,1.25
+spmv_eco1,period_ns,1.25
+spmv_eco1,power_mw,215.876
+spmv_eco1,setup_slack_ns,0.059259
+spmv_eco1,synth_cells,18993
+spmv_eco1,timed_endpoints,31948
+spmv_eco1,wire_length_um,327245
 spmv_lane,bench_block_cycles,1763
 spmv_lane,bench_round_trip_cycles,8
 spmv_lane,bench_xload_cycles,512
