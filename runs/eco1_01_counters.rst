@@ -133,4 +133,6 @@ Not checked here
 
 * The plan's change detection is by simulation. A cone that differs only on a condition that the vectors never
   meet would be left out, so the formal equiv check and the rtl check of sign-off are what prove the result.
+* The scan check counts scan flops only, so a plain flop would pass it unseen. The ECO'd netlist holds 7,010
+  scan flops and 8 plain ones, the four reset synchronizers' flops with their asynchronous resets, as release 1.0.
 * The 26 rtl compare points of the checksum multiplier rest on random cycles, as in release 1.0.
