@@ -17,3 +17,4 @@ release_1_0_top,spmv,sign-off --release (clean checkout),59.5,0,11.8,0,0,4977,08
 eco1_01_counters,spmv,functional ECO on the routed strip,59.3,0,9.7,0,0,5007,ca9d9b0,2026-12-22
 eco1_02_signoff,spmv,sign-off of spmv_eco1 (recorded),59.3,0,9.7,0,0,5007,ca9d9b0,2026-12-22
 signoff_make_2,both,make signoff from a clean checkout (release 1.1),32.2,0,8.3,0,0,,fa66f9f,2026-12-22
+release_1_1,spmv,sign-off --release (clean checkout),59.3,0,9.7,0,0,5007,fa66f9f,2026-12-22
