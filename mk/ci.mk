@@ -1,6 +1,6 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-lane ci-lane-flow ci-checks ci-early-lane ci-early-spmv
+CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks ci-early-lane ci-early-spmv
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
 
@@ -35,6 +35,11 @@ ci-function-eco1:
 
 ci-function-lane:
 	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
+
+# Release 1.2 changes no RTL and no bench, so its two configurations are held to the lock alone.
+ci-lock-eco2:
+	signoff run signoff/spmv_lane_eco2.toml --only lock -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane_eco2
+	signoff run signoff/spmv_eco2.toml --only lock -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco2
 
 # LANE FLOW
 # Through global placement, with the constraint, macro, supply and floorplan checks and the equivalence proof.
