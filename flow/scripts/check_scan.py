@@ -2,6 +2,7 @@
 """Traces the scan chains of a stitched netlist and shifts a pattern through each of them in simulation."""
 
 import argparse
+import gzip
 import re
 import shlex
 import subprocess
@@ -11,11 +12,13 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d+'[bhdo][0-9a-fA-FxzXZ_]+|\d+|\S")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+SPARE = re.compile(r"spare_([A-Za-z0-9]+)_\w+")
 
 # Shift pattern: 0011 repeated, then a single one among zeros. Chain c starts it c * STAGGER cycles late,
 # so that data crossing into another chain arrives at the wrong time.
 PATTERN = [0, 0, 1, 1] * 8 + [0] * 16 + [1] + [0] * 16
 STAGGER = 5
+FAILURES_SHOWN = 20     # failing flops listed per module
 
 
 def bit_name(token):
@@ -128,6 +131,53 @@ def parse_netlist(path, modules):
             module.instances.append((bit_name(tokens[0]), bit_name(tokens[1]), pins))
 
 
+def read_cells(liberty, used):
+    """Pin directions, output functions and flip-flop pins of the kit's cells that the netlists use."""
+    cells = {}
+    for path in liberty:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        starts = list(re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)", text))
+        for number, start in enumerate(starts):
+            name = start.group(1)
+            if name not in used or name in cells:
+                continue
+            end = starts[number + 1].start() if number + 1 < len(starts) else len(text)
+            body = text[start.end():end]
+            cell = {"directions": {}, "functions": {}, "flop": None, "follows": None}
+            pins = list(re.finditer(r"\bpin\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body))
+            for index, pin in enumerate(pins):
+                segment = body[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(body)]
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", segment)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", segment)
+                cell["directions"][pin.group(1)] = direction.group(1) if direction else None
+                if function:
+                    cell["functions"][pin.group(1)] = re.sub(r"\s+", "", function.group(1))
+            flop = re.search(r"\bff\s*\([^)]*\)\s*\{([^}]*)\}", body)
+            if flop:
+                fields = dict(re.findall(r"\b(clear|preset|next_state)\s*:\s*\"([^\"]*)\"", flop.group(1)))
+                state = set(re.findall(r"[A-Za-z_]\w*", fields.get("next_state", "")))
+                clear_preset = f"{fields.get('clear', '')} {fields.get('preset', '')}"
+                asynchronous = set(re.findall(r"[A-Za-z_]\w*", clear_preset))
+                cell["flop"] = {"scan": {"SI", "SE"} <= state, "data": sorted(state - {"SI", "SE"}),
+                                "asynchronous": sorted(asynchronous)}
+            outputs = [pin for pin, direction in cell["directions"].items() if direction == "output"]
+            if len(outputs) == 1:
+                match = re.fullmatch(r"\(?(!?)\(?(\w+)\)?\)?", cell["functions"].get(outputs[0], ""))
+                if match and cell["directions"].get(match.group(2)) == "input":
+                    cell["follows"] = (match.group(2), outputs[0])
+            cells[name] = cell
+    return cells
+
+
+def constant(cell):
+    """The value of a tie cell, or None for any other cell."""
+    outputs = [pin for pin, direction in cell["directions"].items() if direction == "output"]
+    value = cell["functions"].get(outputs[0]) if len(outputs) == 1 else None
+    return value if value in ("0", "1") else None
+
+
 class Nets:
     """Bit nets of one module, with the assign statements' aliases joined."""
 
@@ -158,17 +208,35 @@ def pin_bits(modules, master, pin, nets):
 class Chains:
     """Chains of one module. Instances of modules given in the netlists are passed through by their own chains."""
 
-    def __init__(self, modules, name, summaries):
+    def __init__(self, modules, name, summaries, cells):
         self.module = modules[name]
         self.nets = Nets(self.module)
+        self.cells = cells
         self.loads = {}
         self.scan_flops = {}
         self.through = {}
+        self.instances = {}
+        self.flops = {}
+        self.drivers = {}
+        self.readers = {}
+        for port, (direction, _, _) in self.module.ports.items():
+            for bit in self.module.bits(port):
+                self.connect(self.nets.find(bit), None, bit, {"input": "output", "output": "input"}.get(direction))
         for master, instance, pins in self.module.instances:
             bits = {}
             for pin, connection in pins.items():
                 for bit_pin, net in pin_bits(modules, master, pin, connection):
                     bits[bit_pin] = self.nets.find(net)
+            self.instances[instance] = (master, bits)
+            if master in cells and cells[master]["flop"]:
+                self.flops[instance] = (master, bits)
+            for bit_pin, net in bits.items():
+                direction = None
+                if master in cells:
+                    direction = cells[master]["directions"].get(bit_pin)
+                elif master in modules:
+                    direction = modules[master].ports.get(bit_pin.split("[")[0], (None,))[0]
+                self.connect(net, instance, bit_pin, direction)
             if "SI" in pins:
                 self.scan_flops[instance] = (master, bits)
                 if "SI" in bits:
@@ -184,6 +252,38 @@ class Chains:
                     if match:
                         self.loads.setdefault(net, []).append(("block", instance, int(match.group(1)), bits))
         self.outputs = {self.nets.find(bit): bit for bit in self.module.bits("scan_out")}
+
+    def connect(self, net, instance, pin, direction):
+        """An output pin or an input port drives the net. Pins of unknown direction count both ways."""
+        if direction != "input":
+            self.drivers.setdefault(net, []).append((instance, pin))
+        if direction != "output":
+            self.readers.setdefault(net, []).append((instance, pin))
+
+    def source(self, net):
+        """What drives a net through buffers and inverters: a constant, a port, a cell's pin, or no single driver."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net in ("const_0", "const_1"):
+                return "constant", net
+            drivers = self.drivers.get(net, [])
+            if not drivers:
+                return "undriven", net
+            if len(drivers) > 1:
+                return "contended", net
+            instance, pin = drivers[0]
+            if instance is None:
+                return "port", pin
+            master, bits = self.instances[instance]
+            cell = self.cells.get(master)
+            if cell and constant(cell) is not None:
+                return "constant", f"{instance} ({master})"
+            if cell and cell["follows"] and cell["follows"][1] == pin and cell["follows"][0] in bits:
+                net = bits[cell["follows"][0]]
+                continue
+            return "cell", instance
+        return "loop", net
 
     def count(self):
         return len(self.scan_flops) + sum(summary["flops"] for summary in self.through.values())
@@ -257,14 +357,130 @@ class Chains:
                 return record
 
 
-def summarize(modules, name, summaries):
-    chains = Chains(modules, name, summaries)
+def summarize(modules, name, summaries, cells):
+    chains = Chains(modules, name, summaries, cells)
     records = {}
-    for bit in chains.module.bits("scan_in"):
-        index = int(re.search(r"\[(\d+)\]", bit).group(1)) if "[" in bit else 0
-        records[index] = chains.trace(bit)
+    if "scan_in" in chains.module.ports:
+        for bit in chains.module.bits("scan_in"):
+            index = int(re.search(r"\[(\d+)\]", bit).group(1)) if "[" in bit else 0
+            records[index] = chains.trace(bit)
     records["flops"] = chains.count()
     return chains, records
+
+
+def describe(chains, kind, name):
+    if kind == "cell":
+        return f"{name} ({chains.instances[name][0]})"
+    return {"port": "port", "undriven": "the undriven net", "contended": "the net with several drivers",
+            "loop": "a loop of buffers at", "constant": "the constant"}[kind] + f" {name}"
+
+
+def spare_problems(chains, instance, group):
+    """Why a scan flop on no chain is no unused spare of its group. An empty list makes it one."""
+    master, bits = chains.flops[instance]
+    cell = chains.cells[master]
+    tie = f"spare_{group}_tie_low"
+    net = chains.nets.find(tie)
+    problems = []
+    drivers = chains.drivers.get(net, [])
+    tie_cells = [driver for driver, _ in drivers
+                 if driver and chains.instances[driver][0] in chains.cells
+                 and constant(chains.cells[chains.instances[driver][0]]) == "0"
+                 and SPARE.fullmatch(driver) and SPARE.fullmatch(driver).group(1) == group]
+    if len(drivers) != 1 or len(tie_cells) != 1:
+        found = ", ".join(describe(chains, "cell", driver) if driver else f"port {pin}" for driver, pin in drivers)
+        problems.append(f"{tie} is driven by {found or 'nothing'}, not by one tie-low cell of the group")
+    for pin in cell["flop"]["data"] + ["SI", "SE"]:
+        if bits.get(pin) != net:
+            problems.append(f"{pin} is on {bits.get(pin, 'nothing')}, not {tie}")
+    for pin, direction in sorted(cell["directions"].items()):
+        if direction == "output" and pin in bits:
+            loads = [f"{reader} {reader_pin}" if reader else f"port {reader_pin}"
+                     for reader, reader_pin in chains.readers.get(bits[pin], [])]
+            if loads:
+                problems.append(f"{pin} drives {', '.join(loads)}")
+    return problems
+
+
+def synchronizer_stages(chains, plain):
+    """Plain flops with a driven asynchronous set or reset whose D is a constant or, through buffers and
+    inverters, the output of another such stage. Returns the stages and the reasons for the rest."""
+    reasons = {}
+    candidates = set()
+    for instance in plain:
+        master, bits = chains.flops[instance]
+        flop = chains.cells[master]["flop"]
+        driven = [pin for pin in flop["asynchronous"]
+                  if pin in bits and chains.source(bits[pin])[0] in ("port", "cell")]
+        if not flop["asynchronous"]:
+            reasons[instance] = "it has no asynchronous set or reset"
+        elif not driven:
+            reasons[instance] = f"its {', '.join(flop['asynchronous'])} are tied or undriven"
+        elif len(flop["data"]) != 1 or flop["data"][0] not in bits:
+            reasons[instance] = "its D is not connected"
+        else:
+            candidates.add(instance)
+
+    stages = set()
+    for instance in sorted(candidates):
+        path = []
+        current = instance
+        while current not in stages and current not in reasons and current not in path:
+            path.append(current)
+            master, bits = chains.flops[current]
+            kind, name = chains.source(bits[chains.cells[master]["flop"]["data"][0]])
+            if kind == "constant":
+                stages.add(current)
+                break
+            if kind == "cell" and name in plain:
+                current = name
+                continue
+            reasons[current] = f"it takes D from {describe(chains, kind, name)}"
+            break
+        if current in path and current not in stages and current not in reasons:
+            for flop in path:
+                reasons[flop] = "it is on a loop of plain flops"
+        elif current in stages:
+            stages.update(path)
+        else:
+            for flop, following in zip(path, path[1:] + [current]):
+                if flop not in reasons:
+                    reasons[flop] = (f"it takes D from {describe(chains, 'cell', following)}, "
+                                     f"which is no reset synchronizer stage")
+    return stages, reasons
+
+
+def audit(chains, records):
+    """The unused spares, the reset synchronizer stages and the failing flops of one module."""
+    owners = {}
+    for index, record in records.items():
+        if index != "flops":
+            for flop in record["flops"]:
+                owners.setdefault(flop, []).append(index)
+    spares = []
+    plain = []
+    failures = {}
+    for instance, (master, _) in chains.flops.items():
+        chain_list = owners.get(instance, [])
+        if len(chain_list) > 1:
+            failures[instance] = f"is on chains {', '.join(map(str, sorted(chain_list)))}"
+        elif chain_list:
+            continue
+        elif not chains.cells[master]["flop"]["scan"]:
+            plain.append(instance)
+        elif not SPARE.fullmatch(instance):
+            failures[instance] = "is on no chain"
+        else:
+            problems = spare_problems(chains, instance, SPARE.fullmatch(instance).group(1))
+            if problems:
+                failures[instance] = f"is on no chain and is no unused spare: {'; '.join(problems)}"
+            else:
+                spares.append(instance)
+    stages, reasons = synchronizer_stages(chains, plain)
+    for instance, reason in reasons.items():
+        failures[instance] = f"is on no chain and is no reset synchronizer stage: {reason}"
+    return sorted(spares), stages, [(instance, chains.flops[instance][0], failures[instance])
+                                    for instance in sorted(failures)]
 
 
 def write_bench(path, top, module, chains, cycles):
@@ -378,24 +594,36 @@ def main():
         parse_netlist(path, modules)
     if args.top not in modules:
         sys.exit(f"FAIL: no module {args.top} in the netlists")
+    used = {master for module in modules.values() for master, _, _ in module.instances}
+    defined = set(modules)
+    for path in args.models:
+        defined |= set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), flags=re.M))
+    cells = read_cells(args.liberty, used)
+    if not any(cell["flop"] for cell in cells.values()):
+        sys.exit("FAIL: the Liberty files describe none of the netlists' flops")
+
+    # The flops are known from the Liberty files only, so every cell with pins must be found there or modelled.
+    unknown = sorted({master for module in modules.values() for master, _, pins in module.instances
+                      if pins and master not in cells and master not in defined})
+    if unknown:
+        sys.exit(f"FAIL: {len(unknown)} cells are neither in the Liberty files nor modelled, "
+                 f"first {', '.join(unknown[:3])}")
+
     summaries = {}
+    audits = {}
     for name in modules:
-        if name != args.top and "scan_in" in modules[name].ports:
-            chains, records = summarize(modules, name, summaries)
-            summaries[name] = records
-            summaries[name]["flops"] = chains.count()
-    chains, records = summarize(modules, args.top, summaries)
+        if name != args.top:
+            block, block_records = summarize(modules, name, summaries, cells)
+            if "scan_in" in modules[name].ports:
+                summaries[name] = block_records
+            audits[name] = audit(block, block_records)
+    chains, records = summarize(modules, args.top, summaries, cells)
+    audits[args.top] = audit(chains, records)
     width = len(chains.module.bits("scan_in"))
     indices = [index for index in records if index != "flops"]
 
     # COVERAGE
-    # Every scan flop of this level, and every chain of the blocks inside it, must be on exactly one chain.
-    covered = {}
-    for index in indices:
-        for flop in records[index]["flops"]:
-            covered.setdefault(flop, []).append(index)
-    missing = sorted(set(chains.scan_flops) - set(covered))
-    doubled = sorted(flop for flop, owners in covered.items() if len(owners) > 1)
+    # Every chain of the blocks inside this level must be on exactly one of its chains.
     block_chains = {(instance, index) for instance, summary in chains.through.items()
                     for index in summary if index != "flops"}
     used_block_chains = [item for index in indices for item in records[index]["blocks"]]
@@ -406,10 +634,6 @@ def main():
     cycles = longest + len(PATTERN) + width * STAGGER + 16
     bench = work / "scan_tb.sv"
     write_bench(bench, args.top, chains.module, chains, cycles)
-    used = {master for module in modules.values() for master, _, _ in module.instances}
-    defined = set(modules)
-    for path in args.models:
-        defined |= set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), flags=re.M))
     modelled = cell_models(args.liberty, used, defined, work / "cells.v")
 
     # Fillers and decaps have no Liberty function and no pins, so they take empty modules.
@@ -435,7 +659,8 @@ def main():
 
     # VERDICT
     passed = failed = 0
-    print(f"{args.top}: {records['flops']} scan flops, {width} chains, {cycles} shift cycles at 10 ns")
+    chained = sum(records[index]["length"] for index in indices)
+    print(f"{args.top}: {records['flops']} scan flops, {chained} on {width} chains, {cycles} shift cycles at 10 ns")
     print(f"{'chain':>5} {'length':>7} {'inversions':>10} {'end':>12} {'seen':>16}  verdict")
     for index in sorted(indices):
         record = records[index]
@@ -449,11 +674,21 @@ def main():
               f"{'PASS' if good else 'FAIL'}{'  ' + record['error'] if record['error'] else ''}")
         passed += good
         failed += not good
-    for problem, items in (("scan flops on no chain", missing), ("scan flops on two chains", doubled),
-                           ("block chains on no chain", unused_blocks)):
-        if items:
-            print(f"FAIL: {len(items)} {problem}, first {', '.join(map(str, items[:3]))}")
-            failed += 1
+    if unused_blocks:
+        first = ", ".join(map(str, unused_blocks[:3]))
+        print(f"FAIL: {len(unused_blocks)} block chains on no chain, first {first}")
+        failed += 1
+
+    # FLOPS OFF THE CHAINS
+    for name, (spares, stages, failures) in audits.items():
+        print(f"{name}: {len(spares)} unused spare {'flop' if len(spares) == 1 else 'flops'} exempted"
+              + (f": {', '.join(spares)}" if spares else ""))
+        print(f"{name}: {len(stages)} reset synchronizer {'flop' if len(stages) == 1 else 'flops'} off the chains")
+        for instance, master, reason in failures[:FAILURES_SHOWN]:
+            print(f"FAIL: {name} flop {instance} ({master}) {reason}")
+        if len(failures) > FAILURES_SHOWN:
+            print(f"FAIL: {name} has {len(failures) - FAILURES_SHOWN} more failing flops")
+        failed += len(failures)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
