@@ -4,7 +4,8 @@
 # measures the plain channels between them. A missing DEF fails.
 TARGET_LEFS = $(filter-out %/fakeram_256x64.lef %/fakeram7_256x32.lef,$(LANE_CELL_LEFS)) \
 	$(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
-LANE_TARGET_STAGES := floorplan place cts route
+LANE_TARGET_STAGES := floorplan place cts
+LANE_TARGET_ROUTE_DEF ?= $(BUILD)/spmv_lane/route/spmv_lane.def
 TOP_TARGET_DEF ?= $(BUILD)/spmv/place/spmv.def
 TOP_TARGET_LANE_DEF ?= $(BUILD)/spmv_lane/route/spmv_lane.def
 
@@ -13,6 +14,7 @@ TOP_TARGET_LANE_DEF ?= $(BUILD)/spmv_lane/route/spmv_lane.def
 check-targets-lane:
 	$(PYTHON) flow/scripts/check_targets.py --level spmv_lane --final route --lef $(TARGET_LEFS) \
 		$(foreach stage,$(LANE_TARGET_STAGES),--stage $(stage) $(BUILD)/spmv_lane/$(stage)/spmv_lane.def) \
+		--stage route $(LANE_TARGET_ROUTE_DEF) \
 		--slvt-limit 35 --utilization-floor 51 --utilization-limit 53
 
 check-targets-spmv:
