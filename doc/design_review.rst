@@ -429,3 +429,155 @@ both resets correct in the unit bench.
      - Five planted faults on the new logic, each of which must fail the
        bench.
      - sign-off faults check of ``spmv_eco1``
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds spare cell groups to both levels as an ECO on the released routed databases (:doc:`integration`,
+Release 1.2). It changes no function, but it adds cells and clock sinks to both layouts and sets the rules for
+later fixes (:doc:`metal_only`). The findings below were raised against the spare cell plan, each with its failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - Exempting the spare flops from the scan check by name would pass a spare flop that a fix gives a load
+       but leaves off the chains, so a used register would never be tested.
+     - high
+     - A flop off the chains passes only as an unused spare, with ``QN`` open and ``D``, ``SI`` and ``SE`` on its
+       own group's tie-low net, driven by that group's tie-low cell. Any other flop off the chains fails, with its
+       reason.
+     - ``make check-scan-faults``, in which a copy of each level's netlist with a released flop off its chain and
+       one with a spare flop given a load must each fail on exactly the expected line
+   * - 42
+     - A spare flop on the clock leaf of a memory or of a port register would change the clock arrival there.
+       The memory inputs carry repaired hold, and the port registers' paths are held to the port budgets, so
+       released margins would move.
+     - high
+     - A spare flop hangs only on a leaf of ``clk`` that no clock gate feeds and that clocks no memory, lane or
+       port register, one to a leaf, within the 65 um reach. The station groups have no flop.
+     - ``make spare-leaf-hold-lane`` and ``make spare-leaf-hold-spmv`` (hold into and out of each such leaf, on
+       the start and on release 1.2, in both modes at SS and FF); sign-off slack and clocks checks of
+       ``spmv_lane_eco2`` and ``spmv_eco2``
+   * - 43
+     - Release 1.1 told chip integration that the lane's views were release 1.0's. In release 1.2 the lane's GDS,
+       netlist, SPEF, Liberty and SDC all change, and a chip that kept the old lane views would time and verify
+       another lane than the one in the strip's GDS.
+     - medium
+     - The Integration notes list the views of both levels to take again, and that neither LEF changes.
+     - read-back of release 1.2's views and the byte comparison of both LEFs with release 1.0's in
+       ``make spare-views``
+   * - 44
+     - A metal-only fix keeps ``base_layers`` against its start database. A start rebuilt from another checkout
+       or tool version could differ from release 1.2, and the frozen check would then hold the fix to a layout
+       that was never released.
+     - medium
+     - Release 1.2's layouts and views of both levels are recorded as digests, and a clean build must reproduce
+       them before a fix starts.
+     - ``check-release-1-2`` in ``make signoff``
+   * - 45
+     - After an ECO the router can stop on nets that the ECO did not touch, where new cells stand under their
+       wires. Freeing those nets by hand would change released wires that no check names.
+     - low
+     - Only the tie nets and the leaves that took a spare flop are rerouted. Any further net that the router
+       needs freed is listed in the ECO's run record. None was needed, and both routes ended with no violation.
+     - ``nets_rerouted`` goal of both configurations (120 in the lane, 200 in the strip, against 45 and 84 nets
+       freed by the ECO); the ECO's DRC report
+   * - 46
+     - The spare plan rests on fixes being possible near the likeliest faults, and finding 27 (release 1.1) has
+       a fix waiting. A plan that left no spare or no usable net near the APB response register would fail its
+       first use.
+     - medium
+     - The expected fix was worked from the RTL and the routed netlist of release 1.2 (below). It needs one pin
+       moved and no spare cell, and the dense group ``h26`` stands 3.0 um from the clock gate.
+     - the trace below, on the netlist and DEF of ``make spares``
+
+Finding 27 worked through
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL of release 1.1 (``spmv_apb``, patched), the 32 bits of ``response_data`` are clocked through the
+clock gate ``u_response_gate``, whose enable is ``access_done | !rst_n``. The register clears while ``rst_n`` is
+asserted, which is how a served read can reach ``apb_prdata`` partly cleared. The fix makes the enable
+``access_done`` alone, so that the register loads only when the core serves an access and a served read's data
+survives ``rst_n``.
+
+In release 1.2's routed netlist of the strip the enable is built as below. Every ``SDFHx1`` has only ``QN``, so
+the NOR2 of the two ``QN`` outputs is ``access_valid & access_serve``, which is ``access_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - pins and nets
+   * - ``u_hub.u_control.u_apb.u_response_gate.u_icg``
+     - ``ICGx1_ASAP7_75t_L``
+     - ``ENA`` on ``_17521_``. ``GCLK`` drives ``_14820_``, which clocks the 32 ``response_data`` flops through
+       ``clkbuf_0__14820_``.
+   * - ``_29437_``
+     - ``OR2x2_ASAP7_75t_L``
+     - ``A`` on ``net11807`` (``!rst_n``), ``B`` on ``_17520_`` (``access_done``), ``Y`` drives ``_17521_``.
+   * - ``_29436_``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``A`` on ``_06886_``, the ``QN`` of ``u_hub.u_control.u_apb.access_serve$_DFFE_PP_``. ``B`` on
+       ``_06885_``, the ``QN`` of ``u_hub.u_control.u_apb.access_valid$_SDFF_PP0_``. ``Y`` drives ``_17520_``,
+       which also feeds ``_29453_`` (AND3x1) and ``_38357_`` (AO32x1).
+   * - ``load_slew11807``
+     - ``BUFx5_ASAP7_75t_L``
+     - drives ``net11807`` (44 loads). Its input comes from the ``QN`` of
+       ``u_hub.u_reset_sync.second_stage$_DFF_PN0_`` through ``_29434_`` (INVx2), ``load_slew11790`` and
+       ``_29435_`` (INVx4).
+
+The fix moves the ``ENA`` pin of ``u_icg`` from ``_17521_`` to ``_17520_``. No spare cell is needed, since the
+``access_done`` net exists. The OR2 ``_29437_`` stays in place with its output open. The new wire joins the NOR2
+and the clock gate, whose centres are 1.9 um apart.
+
+If the ``ENA`` wire cannot be routed, a spare serves instead. Pin ``A`` of ``_29437_`` moves from ``net11807`` to
+``spare_h26_tie_low``, so that the OR2 passes ``access_done`` alone. That tie net then carries 16 pins, the plan's
+limit. Had no ``access_done`` net existed, ``spare_h26_nor2`` on ``_06886_`` and ``_06885_`` would have formed
+it.
+
+The nearest group is ``h26``, the dense group of the APB response register. It holds all 15 cells of a group,
+its flop on ``clknet_leaf_75_clock_branch_3_365_net1``. The sequencer's group ``h28`` comes next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - centre (um)
+     - from the clock gate (um)
+     - its nearest cell (um)
+     - its tie-low cell (um)
+   * - ``h26``
+     - 398.6, 102.7
+     - 3.0
+     - 1.3 (``spare_h26_or2``)
+     - 3.3
+   * - ``h28``
+     - 400.2, 99.3
+     - 4.8
+     - 2.5
+     - 2.5
+   * - ``h09``
+     - 395.0, 90.8
+     - 12.5
+     - 11.3
+     - 11.3
+
+The names were read from ``build/eco2/strip/final/spmv.v`` and checked against the nets of
+``build/eco2/strip/final/spmv.def``. Distances are Manhattan, between cell centres from the DEF's placements and
+the kit's cell sizes, and a group's centre is the mean of its cells' centres. The clock gate's centre is at
+397.3, 101.1 um.
+
+A timing session on release 1.2's strip database with the SPEF of ``make spare-views`` (``func`` mode, SS and
+FF, outside the recorded checks) gives the enable's present margins. Setup at SS has 765.0 ps of slack, on the path
+from the reset synchronizer through the OR2. Hold at FF has 92.1 ps, on the path from ``access_serve`` through the
+NOR2 and the OR2, of which the OR2 takes 12.0 ps. Moving ``ENA`` to ``_17520_`` takes the OR2 out of that path and
+leaves about 80 ps. The fix's own sign-off measures it again.

@@ -268,6 +268,94 @@ length (602 or 603 flops on the latest RTL), each from ``scan_in[k]`` to ``scan_
 synchronizer's first stage. ``scan_en`` reaches the flops and the clock gates through the buffer tree that
 placement builds.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the lane carries groups of spare cells, so that a later fix can be made in the metal alone
+(:doc:`metal_only`). They are added as an ECO on release 1.0's routed lane. Each group holds the 15 cells listed in
+:doc:`integration`, section "Release 1.2". ``flow/scripts/spare_plan.py`` derives the count and the pitch bound
+from the routed DEF, and ``flow/scripts/spares.tcl`` places the groups.
+
+.. image:: images/spares_lane.png
+
+The picture shows the lane of release 1.2 with its groups, drawn by ``make spare-pictures`` from the final DEF of
+``make spares``.
+
+A fix runs one wire from its driver to a spare and another from the spare to its load, and neither may need a
+repeater. We take the reach of a wire from the group's ``BUFx2`` at SS, with a 40 ps input slew and one gate input
+(0.6 fF) at the far end of a wire on M2 and M3. The wire takes the mean of the platform's M2 and M3 values, 41.3 ohm
+and 0.169 fF per um. It adds its Elmore delay to the stage, and ln 9 times that delay to the buffer's own output
+transition as a root sum of squares. The reach is the longest wire whose far-end transition stays within 80 ps and
+whose stage delay stays within 10% of the 1,250 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reach
+     - buffer delay
+     - wire delay
+     - stage delay (limit)
+     - far-end transition (limit)
+   * - 65.0 um
+     - 54.9 ps
+     - 16.4 ps
+     - 71.2 ps (125 ps)
+     - 79.9 ps (80 ps)
+
+The transition limit binds first. The groups stand on a square grid, on which no point is farther than one pitch
+from a group (half a pitch in x and half in y). Each of the two wires of a fix is then at most one pitch long, and
+both together at most two, so the pitch may be at most half the reach, 32.5 um.
+
+The groups hold 1.5% of the level's cells. Release 1.0's routed lane has 14,343 cells besides fillers, taps and
+memories, which gives 215 spare cells, or 14 groups of 15. Four of them are dense groups (below), so the grid must
+hold 10. The placement tries pitches from 32.5 um down in steps of 0.5 um and keeps the first at which the grid puts
+enough groups on allowed ground. At 28.0 um the core takes 3 by 5 grid points, 30.3 um apart east-west and 25.5 um
+north-south. Eleven of them find allowed ground within half a pitch, and the other four fall on the memories and
+their keep-outs. All eleven are kept, so the lane has 15 groups and 225 spare cells, 1.57% of its cells.
+
+A group takes only filler sites and moves no cell. Its cells go into the runs of fillers nearest its centre, in a
+window that widens from 2 um to at most 6 um until the group fits. Groups keep clear of:
+
+* every memory by 3 um, its 1 um halo and 2 um more;
+* the 6 um in front of each memory's pin edge, where the pin wires leave;
+* the channels narrower than 20 um between two memories, which are the two 12 um channels of the north row and the
+  10 um channel between the x- and c-banks;
+* the tap columns, by 0.3 um.
+
+The ECO removed 212 fillers under the groups and filled the gaps that were left after routing.
+
+A dense group stands at the centre of the cells of each block in which a functional fix is likeliest, on the
+nearest allowed ground.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - block
+     - centre (um)
+   * - ``g11``
+     - ``u_mac``
+     - 30.0, 45.0
+   * - ``g12``
+     - ``u_streamer``
+     - 57.0, 80.0
+   * - ``g13``
+     - ``u_gather_queue``
+     - 59.0, 65.0
+   * - ``g14``
+     - ``u_checksum``
+     - 44.0, 28.0
+
+In the final DEF of ``make spares``, measured from each cell's origin to the mean place of the nearest group's
+cells, 433 of the 14,343 cells lie beyond the 32.5 um bound. Of these, 424 stand in the channels of the north row
+and 9 in the channel beside the x-bank. The farthest is 58.6 um from a group, which is still within the reach of a
+single wire.
+
+Each group's flop hangs on the nearest leaf of ``clk`` that no clock gate feeds and that clocks no memory and no
+port register, one spare flop to a leaf. The memory inputs carry repaired hold and the 340 port registers set the
+budgets, so their leaves stay as released. Of the 18 leaves that qualify, the 15 flops took 15, with stubs of 1.9
+to 45.3 um.
+
 Checks
 ~~~~~~
 

@@ -180,6 +180,79 @@ the east station to ``scan_out[k]``. No segment ends on a synchronizer's first s
 the hub's segments: in ``shift`` mode both clocks come from one tester clock, so the steps between the two
 domains are timed, hold included.
 
+Spare cells
+-----------
+
+From release 1.2 the strip carries groups of spare cells too, added as an ECO on release 1.1's routed strip. The
+groups and the reach of a fix are those of the lane (:doc:`floorplan`, Spare cells), with 15 cells a group and a
+pitch of at most 32.5 um, half the 65 um that the spare buffer drives on M2 and M3 at 800 MHz. The lanes carry
+their own groups.
+
+.. image:: images/spares_strip.png
+
+The picture shows the strip of release 1.2 with its groups, drawn by ``make spare-pictures`` from the final DEF of
+``make spares``.
+
+Every cell of the top but those of the north channel stands in one of the three fences, so the groups stand inside
+the fences, in rows that the fences already hold. The count is 1.5% of the strip's 31,961 cells besides fillers,
+taps and lanes, 479 spare cells or 32 groups, of which seven are dense groups. The grid must therefore hold 25. At 26.5 um
+the hub's fence (67.1 by 128.8 um) takes 3 by 5 grid points and each station column 1 by 5, which makes 25. At
+27.0 um the hub would take only two columns. In the hub the points are 22.4 um apart east-west and 25.8 um
+north-south.
+
+The keep-outs are the lane's. Groups keep 3 um from every lane, stay out of the channels between lanes and keep
+0.3 um clear of the tap columns. The top holds no memory of its own, so the pin-edge keep-out does not apply. The
+ECO removed 430 fillers under the groups and filled the gaps after routing.
+
+The dense groups stand at the centres of the blocks in which a functional fix is likeliest. ``h26`` stands beside
+the clock gate of the APB response register, whose enable is the subject of finding 27 (:doc:`design_review`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - block
+     - cells matched
+     - centre (um)
+   * - ``h25``
+     - APB block
+     - ``u_hub.u_control.u_apb.*``
+     - 396.3, 112.5
+   * - ``h26``
+     - APB response register
+     - ``u_hub.u_control.u_apb.response*``
+     - 400.3, 103.5
+   * - ``h27``
+     - check compare
+     - ``u_hub.u_control.u_check.*``
+     - 420.3, 109.5
+   * - ``h28``
+     - sequencer
+     - ``u_hub.u_control.u_sequencer.*``
+     - 400.3, 99.5
+   * - ``h29``
+     - request arbiters
+     - ``u_hub.u_request_xbar.gen_arbiter*``
+     - 414.3, 14.5
+   * - ``h30``
+     - west station
+     - ``u_west.*``
+     - 3.5, 100.5
+   * - ``h31``
+     - east station
+     - ``u_east.*``
+     - 829.9, 62.5
+
+In the final DEF of ``make spares``, measured from each cell's origin to the mean place of the nearest group's
+cells, every cell inside the fences lies within 24.5 um of a group. The north channel has no group, and 573 of its
+cells, most of them ties, tie buffers and clock buffers, lie beyond the bound and up to 207 um from a group. A fix
+there needs a wire longer than the reach.
+
+The spare flops follow the lane's rule, with the lanes in place of the memories. Of the 116 leaves of ``clk`` that
+no clock gate feeds and that clock no lane and none of the 661 port registers, the 20 flops of the hub's groups
+took 20, with stubs of 0.8 to 7.9 um. Every leaf in the station columns clocks port registers, so the 12 station
+groups have no flop (:doc:`integration`, Release 1.2).
+
 Checks
 ------
 

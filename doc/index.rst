@@ -16,3 +16,4 @@ Halloysite-SPMV
    checks
    design_review
    integration
+   metal_only

@@ -328,6 +328,9 @@ The figures of the final layout are taken from these commands.
    * - measured IR drop of the lane and the top
      - ``make signoff``
      - each level's sign-off figures
+   * - spare groups, cells and leaves of release 1.2
+     - ``make spares``
+     - each level's change list
 
 Release 1.1
 -----------
@@ -354,6 +357,183 @@ eco1_01_counters). No port changes.
      - no: the lane is release 1.0's
 
 The test program must expect 6,602 flops and a true output on chain 3.
+
+Release 1.2
+-----------
+
+Release 1.2 adds groups of spare cells to both levels, so that a later
+functional fix can be made in the wires and vias alone (:doc:`metal_only`).
+It is an ECO on release 1.0's routed lane and release 1.1's routed strip.
+Only fillers give way under the new cells, and no released cell moves or
+changes. The function, the ports, the outline and the pins are those of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (regular, dense)
+     - grid pitch
+     - spare cells
+     - share of the logic cells
+     - spare flops
+   * - lane
+     - 15 (11, 4)
+     - 28.0 um
+     - 225
+     - 1.57% of 14,343
+     - 15
+   * - strip
+     - 32 (25, 7)
+     - 26.5 um
+     - 468
+     - 1.46% of 31,961
+     - 20
+
+The count, the pitch and the places of the groups are derived in
+:doc:`floorplan` and :doc:`floorplan_top`, sections "Spare cells". The
+lane's groups belong to the lane, so each of the eight lanes in the strip
+carries its own 15.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same 15 LVT cells. Each input is tied to one of the
+group's two tie nets and every output is left open. Inputs of AND-type
+gates are tied high and the others low, which puts 15 pins on each tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - inputs
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``D``, ``SI`` and ``SE`` low, ``CLK`` on a leaf of ``clk``
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - low
+   * - ``hold``
+     - ``BUFx2_ASAP7_75t_L``, the flow's hold buffer
+     - low
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - low
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - high
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - low
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - high
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - low
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - high
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - high
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - low
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives ``spare_<group>_tie_low``
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - drives ``spare_<group>_tie_high``
+
+Each cell is named ``spare_<group>_<cell>`` (``spare_h05_nand2``, for
+example). The groups are ``g00`` to ``g14`` in the lane and ``h00`` to
+``h31`` in the strip.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop hangs on the nearest leaf of ``clk`` that no clock gate feeds
+and that clocks no memory, no lane and no port register. A leaf takes at
+most one spare flop, and the stub from the flop to the leaf's nearest sink
+must stay within the 65 um reach of a spare buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare flops
+     - leaves used (of those allowed)
+     - stub
+     - groups without a flop
+   * - lane
+     - 15
+     - 15 (18)
+     - 1.9 to 45.3 um
+     - none
+   * - strip
+     - 20
+     - 20 (116)
+     - 0.8 to 7.9 um
+     - ``h00`` to ``h04``, ``h20`` to ``h24``, ``h30``, ``h31``
+
+The twelve groups without a flop stand in the two station columns. Every
+``clk`` leaf there clocks port registers, and the nearest allowed leaf is
+380.7 to 390.1 um away, far beyond the reach, so these groups hold 14
+cells. Each flop's leaf net, leaf buffer and stub are listed in the
+``leaf`` and ``flop_omitted`` lines of the level's change list, which
+``make spares`` writes to ``build/eco2/lane/route/changes.txt`` and
+``build/eco2/strip/route/changes.txt``.
+
+The spare flops are on no chain, so the chain table above and the test
+program stay as they are for release 1.2. The scan check accepts a flop off
+the chains only while it is an unused spare, with ``QN`` open and ``D``,
+``SI`` and ``SE`` on its own group's tie-low net.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make spares`` builds the lane and then the strip, which reads the 1.2
+lane's views and GDS. ``make spare-views`` writes both levels' views to
+``build/eco2/views/`` (the lane's in ``build/eco2/views/spmv_lane/``),
+reads them back as ``make views-check`` does, and compares the files that
+integration may keep with the released ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - take again for 1.2
+   * - ``spmv.gds``, ``spmv.v``, ``spmv_<corner>.spef``, ``spmv_<corner>.lib``
+     - yes
+   * - ``spmv_func.sdc``, ``spmv_shift.sdc``
+     - yes, though only the reference registers differ from release 1.1's
+   * - ``spmv_lane.gds``, ``spmv_lane.v``, ``spmv_lane_<corner>.spef``,
+       ``spmv_lane_<corner>.lib``
+     - yes
+   * - ``spmv_lane_func.sdc``, ``spmv_lane_shift.sdc``
+     - yes, though only the header and the reference register differ from
+       release 1.0's
+   * - ``spmv.lef``, ``spmv_lane.lef``
+     - no, since ``make spare-views`` fails unless each equals release
+       1.0's byte for byte
+
+The spare flops are registers of ``clk``, so they count in the mean clock
+arrival from which the budgets are counted. In the lane the mean arrival at
+the slow corner moves from 159.3 to 159.7 ps, and the budgets now refer to
+``u_gather_queue.gen_entry[8].value[23]`` instead of
+``u_gather_queue.gen_entry[7].x[24]``. The strip's header keeps 573.0 ps for
+``clk`` and 570.8 ps for ``pclk``, and its budgets name other hub registers
+for both clocks. Every delay value in the four SDC files is the same as
+before.
 
 Software sequence
 -----------------
