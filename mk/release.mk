@@ -12,3 +12,21 @@ RELEASE_1_1_HASHES = runs/release_1_1_hashes.csv
 .PHONY: check-release-1-1
 check-release-1-1:
 	$(PYTHON) flow/scripts/layout_digest.py --check $(RELEASE_1_1_HASHES) --build $(BUILD)
+
+# Release 1.2's lane and strip with the spare groups, from the 1.2 build folder. A metal-only fix starts from the
+# database that rebuilds to these. release-1-2-hashes writes the table once, after the recorded sign-off runs.
+RELEASE_1_2_HASHES = runs/release_1_2_hashes.csv
+RELEASE_1_2_LANE := eco2/lane/final/spmv_lane.def eco2/lane/final/spmv_lane.v eco2/lane/final/spmv_lane.gds \
+	$(addprefix eco2/views/spmv_lane/spmv_lane,.gds .lef .v _slow.lib _typical.lib _fast.lib _slow.spef \
+	_typical.spef _fast.spef _func.sdc _shift.sdc)
+RELEASE_1_2_STRIP := eco2/strip/final/spmv.def eco2/strip/final/spmv.v eco2/strip/final/spmv.gds \
+	$(addprefix eco2/views/spmv,.gds .lef .v _slow.lib _typical.lib _fast.lib _slow.spef _typical.spef \
+	_fast.spef _func.sdc _shift.sdc)
+
+.PHONY: check-release-1-2 release-1-2-hashes
+check-release-1-2:
+	$(PYTHON) flow/scripts/layout_digest.py --check $(RELEASE_1_2_HASHES) --build $(BUILD)
+
+release-1-2-hashes:
+	$(PYTHON) flow/scripts/layout_digest.py --build $(BUILD) --write $(RELEASE_1_2_HASHES) \
+		--level spmv_lane_eco2 $(RELEASE_1_2_LANE) --level spmv_eco2 $(RELEASE_1_2_STRIP)

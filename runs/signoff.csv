@@ -31,6 +31,22 @@ spmv_eco1,setup_slack_ns,0.059259
 spmv_eco1,synth_cells,18993
 spmv_eco1,timed_endpoints,31948
 spmv_eco1,wire_length_um,327245
+spmv_eco2,bench_block_cycles,1763
+spmv_eco2,bench_round_trip_cycles,8
+spmv_eco2,bench_xload_cycles,512
+spmv_eco2,cell_area_um2,5055.76
+spmv_eco2,core_area_um2,112674
+spmv_eco2,die_area_um2,112674
+spmv_eco2,excepted_endpoints,642
+spmv_eco2,exceptions,9
+spmv_eco2,hold_slack_ns,0.01022
+spmv_eco2,max_delays_ns,1.25
+spmv_eco2,period_ns,1.25
+spmv_eco2,power_mw,216.18
+spmv_eco2,setup_slack_ns,0.061043
+spmv_eco2,synth_cells,18993
+spmv_eco2,timed_endpoints,31948
+spmv_eco2,wire_length_um,327620
 spmv_lane,bench_block_cycles,1763
 spmv_lane,bench_round_trip_cycles,8
 spmv_lane,bench_xload_cycles,512
@@ -47,3 +63,19 @@ spmv_lane,setup_slack_ns,0.038526
 spmv_lane,synth_cells,11393
 spmv_lane,timed_endpoints,12526
 spmv_lane,wire_length_um,170807
+spmv_lane_eco2,bench_block_cycles,1763
+spmv_lane_eco2,bench_round_trip_cycles,8
+spmv_lane_eco2,bench_xload_cycles,512
+spmv_lane_eco2,cell_area_um2,2156.21
+spmv_lane_eco2,core_area_um2,11613.4
+spmv_lane_eco2,die_area_um2,11850.7
+spmv_lane_eco2,excepted_endpoints,2188
+spmv_lane_eco2,exceptions,10
+spmv_lane_eco2,hold_slack_ns,0.00796
+spmv_lane_eco2,max_delays_ns,1.37
+spmv_lane_eco2,period_ns,1.25
+spmv_lane_eco2,power_mw,26.3624
+spmv_lane_eco2,setup_slack_ns,0.038526
+spmv_lane_eco2,synth_cells,11393
+spmv_lane_eco2,timed_endpoints,12526
+spmv_lane_eco2,wire_length_um,171265
