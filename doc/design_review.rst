@@ -465,7 +465,8 @@ case.
        port register, one to a leaf, within the 65 um reach. The station groups have no flop.
      - ``make spare-leaf-hold-lane`` and ``make spare-leaf-hold-spmv`` (hold into and out of each such leaf, on
        the start and on release 1.2, in both modes at SS and FF); sign-off slack and clocks checks of
-       ``spmv_lane_eco2`` and ``spmv_eco2``
+       ``spmv_lane_eco2`` and ``spmv_eco2``. Hold stays positive on every leaf, but the check's own 2 ps loss
+       bound fails on ten leaves and stays open (run record eco2_01)
    * - 43
      - Release 1.1 told chip integration that the lane's views were release 1.0's. In release 1.2 the lane's GDS,
        netlist, SPEF, Liberty and SDC all change, and a chip that kept the old lane views would time and verify

@@ -279,7 +279,7 @@ from the routed DEF, and ``flow/scripts/spares.tcl`` places the groups.
 .. image:: images/spares_lane.png
 
 The picture shows the lane of release 1.2 with its groups, drawn by ``make spare-pictures`` from the final DEF of
-``make spares``.
+``make spares`` (run record eco2_01).
 
 A fix runs one wire from its driver to a spare and another from the spare to its load, and neither may need a
 repeater. We take the reach of a wire from the group's ``BUFx2`` at SS, with a 40 ps input slew and one gate input
@@ -346,7 +346,7 @@ nearest allowed ground.
      - ``u_checksum``
      - 44.0, 28.0
 
-In the final DEF of ``make spares``, measured from each cell's origin to the mean place of the nearest group's
+In the final DEF of ``make spares`` (run record eco2_01), measured from each cell's origin to the mean place of the nearest group's
 cells, 433 of the 14,343 cells lie beyond the 32.5 um bound. Of these, 424 stand in the channels of the north row
 and 9 in the channel beside the x-bank. The farthest is 58.6 um from a group, which is still within the reach of a
 single wire.

@@ -191,7 +191,7 @@ their own groups.
 .. image:: images/spares_strip.png
 
 The picture shows the strip of release 1.2 with its groups, drawn by ``make spare-pictures`` from the final DEF of
-``make spares``.
+``make spares`` (run record eco2_01).
 
 Every cell of the top but those of the north channel stands in one of the three fences, so the groups stand inside
 the fences, in rows that the fences already hold. The count is 1.5% of the strip's 31,961 cells besides fillers,
@@ -243,7 +243,7 @@ the clock gate of the APB response register, whose enable is the subject of find
      - ``u_east.*``
      - 829.9, 62.5
 
-In the final DEF of ``make spares``, measured from each cell's origin to the mean place of the nearest group's
+In the final DEF of ``make spares`` (run record eco2_01), measured from each cell's origin to the mean place of the nearest group's
 cells, every cell inside the fences lies within 24.5 um of a group. The north channel has no group, and 573 of its
 cells, most of them ties, tie buffers and clock buffers, lie beyond the bound and up to 207 um from a group. A fix
 there needs a wire longer than the reach.
