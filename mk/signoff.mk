@@ -3,7 +3,7 @@
 # groups on both levels and their views, the sign-off of the 1.2 lane and then of the 1.2 strip, and the
 # project's own checks on 1.2. Each step runs even if one before it failed, and the target fails if any did.
 # Releases 1.0, 1.1 and 1.2 must rebuild to their recorded digests.
-SPARE_SCAN_NETLISTS := LANE_SCAN_NETLISTS=$(SPARE_LANE)/final/spmv_lane.v \
+SPARE_SCAN_NETLISTS = LANE_SCAN_NETLISTS=$(SPARE_LANE)/final/spmv_lane.v \
 	TOP_SCAN_NETLISTS="$(SPARE_LANE)/final/spmv_lane.v $(SPARE_STRIP)/final/spmv.v" CHECKS_BUILD=$(SPARE_BUILD)/checks
 SIGNOFF_CHECKS := check-release-1-0 check-release-1-1 check-release-1-2 spare-checks
 
