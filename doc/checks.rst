@@ -252,3 +252,62 @@ them, and reads CHECKS through APB around both wraps. With the counter cut to 15
 from check 40,001. ``eco-frozen-check`` fails on a change list with one removed cell more, and
 ``check-release-1-0`` fails on a layout with one coordinate moved, a missing view and a cut GDS. The flat
 simulation, scan and view checks keep the failing inputs of release 1.0's section above.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL and no testbench, so its checks read release 1.1's patched sources and both 1.2
+layouts. Each is a target of ``mk/spare_checks.mk`` with a folder of its own under ``build/eco2/checks``, and
+``make spare-checks`` runs them all. ``make signoff`` adds the scan faults and the three releases' digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result (run record signoff_make_4)
+   * - ``check-release-1-0``, ``check-release-1-1``, ``check-release-1-2``
+     - each release's layouts, netlists and views against its recorded digests
+     - 30, 15 and 28 files match
+   * - ``spare-check-xprop``
+     - patched RTL top
+     - 6 passed, 0 failed
+   * - ``spare-check-scan-lane``, ``spare-check-scan-spmv``
+     - 1.2 lane alone, and the 1.2 strip with the 1.2 lane in all eight places
+     - 4 passed at each level. Chains of 602, 603, 603 and 603 flops in the lane and 6,559, 6,569, 6,568 and
+       6,602 in the strip, as in 1.1. 15 and 20 unused spare flops exempted, 2 and 8 reset synchronizer stages
+   * - ``check-scan-faults``
+     - a copy of each 1.2 netlist with a released flop off its chain, and one with a spare flop's output on
+       another spare's input
+     - each of the four copies fails on exactly its expected line
+   * - ``spare-targets-lane``, ``spare-targets-spmv``
+     - the 1.2 lane's final DEF as its routed stage, the 1.2 strip with the 1.2 lane
+     - lane 52.3% and SLVT 7.1%. Strip SLVT 1.6% of its own cells and 5.9% overall, widest plain channel
+       2.160 um
+   * - ``spare-flat``
+     - 1.2 strip and lane, both modes, SS and FF
+     - every session passes. func: setup +27.5 ps (SS), hold +8.3 ps (FF). shift: setup +347.5 ps (SS), hold
+       +8.3 ps (FF)
+   * - ``spare-clock-levels``
+     - release 1.1's pair, then release 1.2's, functional mode
+     - lanes' flops -7.8 to +13.0 ps from the top's registers at SS and -2.0 to +12.8 ps at FF (limit 50). Every
+       lane has 15 registers more than in 1.1 and the top 20, one for each spare flop
+   * - ``spare-flat-sim``
+     - both 1.2 netlists, patched testbench
+     - round trip 8 cycles (limit 9), workload results match the reference model
+   * - ``spare-views``
+     - both levels' views from the 1.2 databases
+     - every view reads back, both GDS match their LEFs, both LEFs equal release 1.0's
+   * - ``spare-leaf-hold-lane``, ``spare-leaf-hold-spmv``
+     - each leaf that took a spare flop, on the start and on 1.2, both modes, SS and FF
+     - fails. Every hold slack is positive (9.7 ps in the lane, 10.5 ps in the strip at FF), but nine lane
+       leaves and one strip leaf lose more than 2 ps at SS, and one lane leaf 2.1 ps at FF (run record eco2_01)
+
+The flat setup slack fell from +32.2 to +27.5 ps. The path lies inside ``u_lane2``, from the gather queue to the
+multiplier, and the lane's own sign-off gives +41.4 ps for its worst register path at SS. We have not traced
+how much of the 4.7 ps comes from the spare flops' stubs on the lane's leaves.
+
+The scan check fails on the copies that ``flow/scripts/scan_faults.py`` writes, as above. The leaf hold check
+fails on a leaf name that is not in the database, an unparsed change list line, a leaf whose buffer differs, a
+spare flop that is not on its leaf, a loss bound of -1 ps, and an SDC with 50 ps of hold uncertainty. The
+clock level comparison fails when a spare flop is not counted.

@@ -141,5 +141,7 @@ table keeps, and a leaf other than the nearest, which the leaf rule excludes.
 Not covered here
 ----------------
 
-The attempt was not taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
+The flat timing of both levels (``spare-flat``) passes, but its setup slack fell from +32.2 ps in release 1.1
+to +27.5 ps, on a path inside ``u_lane2`` from the gather queue to the multiplier. We have not traced how much of
+that comes from the spare flops' stubs. The attempt was not taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
 lane's 130 windows and 236 of the strip's 1,176.

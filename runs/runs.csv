@@ -21,3 +21,5 @@ release_1_1,spmv,sign-off --release (clean checkout),59.3,0,9.7,0,0,5007,fa66f9f
 eco2_01_spares,spmv_lane,spare groups on the routed lane (ECO),38.5,0,8.0,0,0,2156,f867031,2026-12-22
 eco2_01_spares,spmv,spare groups on the routed strip (ECO),61.0,0,10.2,0,0,5056,f867031,2026-12-22
 eco2_02_signoff,both,sign-off of spmv_lane_eco2 and spmv_eco2 (recorded),38.5,0,8.0,0,0,,0399d26,2026-12-22
+signoff_make_3,both,make signoff from a clean checkout (release 1.2; scan faults got empty paths),27.5,0,8.3,0,0,,0399d26,2026-12-22
+signoff_make_4,both,make signoff from a clean checkout (release 1.2; leaf hold bound open),27.5,0,8.3,0,0,,5be3e9f,2026-12-22
