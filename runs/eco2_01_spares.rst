@@ -134,14 +134,24 @@ One attempt was run outside the repository (spares.tcl copied, its routed databa
 where its stub was within 6.3 um, the bound that the lane's losses at SS gave with the worst scatter taken off.
 Both levels then passed the 2 ps bound (largest loss 1.57 ps in the lane and 1.98 ps in the strip), but the lane
 kept 5 of its 15 spare flops and the strip 18 of 20. We kept the nearest-leaf rule and a flop in every group
-that has a usable leaf, and the check stays open in signoff/pending with these figures. Two other fixes were
-considered and not run: a clock buffer ahead of each stub, which would change the clock tree that the frozen
-table keeps, and a leaf other than the nearest, which the leaf rule excludes.
+that has a usable leaf.
+
+A second attempt, run the same way, kept every flop and gave each leaf that took one a double-spacing routing
+rule, so that its coupling would fall. It did not close the bound: the lane still failed at SS on 10 leaves
+(worst loss 6.1 ps, leaf 37 36.4 to 30.3 ps) and at FF on 4 (2.1 ps), and the strip at SS on 3 (3.1 ps). The
+leaves' total capacitance hardly moved (105.5 to 104.3 fF over the lane's 15), because the stub's length and the
+flop's pin, not coupling, make the load, and the wider rule lengthened the routes. It also moved 136 untouched
+nets in the lane and 402 in the strip, against 20 and 16 without it. Before the ECO only one of the lane's leaves,
+and none of the strip's, carried a routing rule.
+
+The check stays open in signoff/pending with these figures. Two other fixes were considered and not run: a clock
+buffer ahead of each stub, which would change the clock tree that the frozen table keeps, and a leaf other than
+the nearest, which the leaf rule excludes.
 
 Not covered here
 ----------------
 
 The flat timing of both levels (``spare-flat``) passes, but its setup slack fell from +32.2 ps in release 1.1
 to +27.5 ps, on a path inside ``u_lane2`` from the gather queue to the multiplier. We have not traced how much of
-that comes from the spare flops' stubs. The attempt was not taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
+that comes from the spare flops' stubs. Neither attempt was taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
 lane's 130 windows and 236 of the strip's 1,176.
