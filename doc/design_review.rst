@@ -435,8 +435,9 @@ Release 1.2 change
 
 Release 1.2 adds spare cell groups to both levels as an ECO on the released routed databases (:doc:`integration`,
 Release 1.2). It changes no function, but it adds cells and clock sinks to both layouts and sets the rules for
-later fixes (:doc:`metal_only`). The findings below were raised against the spare cell plan, each with its failing
-case.
+later fixes (:doc:`metal_only`). Findings 41 to 46 were raised against the spare cell plan, each with its failing
+case. Finding 47 came later, from the survey of the ECO's leaves in the third attempt on the leaf hold bound
+(run record eco2_01), and is recorded against release 1.2 as built.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +500,16 @@ case.
      - The expected fix was worked from the RTL and the routed netlist of release 1.2 (below). It needs one pin
        moved and no spare cell, and the dense group ``h26`` stands 3.0 um from the clock gate.
      - the trace below, on the netlist and DEF of ``make spares``
+   * - 47
+     - One spare flop a leaf, with the groups choosing in their order, can leave a flop's nearest leaf to a group
+       that stands farther from it, and the flop then loads a far leaf. In release 1.2 six of the lane's 15 flops
+       and two of the strip's 20 hang on a farther leaf than their nearest; ``spare_g12_flop`` takes a leaf
+       45.3 um away where the nearest lies 9.5 um away, and that leaf loses the most hold.
+     - low
+     - Recorded, and release 1.2 is kept. Choosing nearest first, with up to three flops a leaf, puts 14 of the
+       lane's flops and all of the strip's on their nearest leaf, but it did not close the leaf hold bound and
+       would change a released layout.
+     - survey and leaf hold checks of the third attempt in run record eco2_01
 
 Finding 27 worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -351,8 +351,9 @@ cells, 433 of the 14,343 cells lie beyond the 32.5 um bound. Of these, 424 stand
 and 9 in the channel beside the x-bank. The farthest is 58.6 um from a group, which is still within the reach of a
 single wire.
 
-Each group's flop hangs on the nearest leaf of ``clk`` that no clock gate feeds and that clocks no memory and no
-port register, one spare flop to a leaf. The memory inputs carry repaired hold and the 340 port registers set the
+Each group's flop hangs on a leaf of ``clk`` that no clock gate feeds and that clocks no memory and no port
+register, one spare flop to a leaf: the groups choose in their order, each the nearest such leaf still free, so
+six flops hang on a farther leaf than their nearest (run record eco2_01). The memory inputs carry repaired hold and the 340 port registers set the
 budgets, so their leaves stay as released. Of the 18 leaves that qualify, the 15 flops took 15, with stubs of 1.9
 to 45.3 um.
 

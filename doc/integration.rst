@@ -461,10 +461,15 @@ example). The groups are ``g00`` to ``g14`` in the lane and ``h00`` to
 Spare flops
 ~~~~~~~~~~~
 
-A spare flop hangs on the nearest leaf of ``clk`` that no clock gate feeds
-and that clocks no memory, no lane and no port register. A leaf takes at
-most one spare flop, and the stub from the flop to the leaf's nearest sink
-must stay within the 65 um reach of a spare buffer.
+A spare flop hangs on a leaf of ``clk`` that no clock gate feeds and that
+clocks no memory, no lane and no port register. A leaf takes at most one
+spare flop, and the groups choose in their order, each the nearest such
+leaf that is still free. The stub from the flop to the leaf's nearest sink
+must stay within the 65 um reach of a spare buffer. Because a flop can find
+its nearest leaf taken, six of the lane's flops (``g03``, ``g04``, ``g07``,
+``g12``, ``g13``, ``g14``) and two of the strip's (``h25``, ``h28``) hang on
+a farther leaf; ``spare_g12_flop`` takes a leaf 45.3 um away where the
+nearest lies 9.5 um away (run record eco2_01, third attempt).
 
 .. list-table::
    :header-rows: 1

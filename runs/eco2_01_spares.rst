@@ -144,14 +144,66 @@ flop's pin, not coupling, make the load, and the wider rule lengthened the route
 nets in the lane and 402 in the strip, against 20 and 16 without it. Before the ECO only one of the lane's leaves,
 and none of the strip's, carried a routing rule.
 
-The check stays open in signoff/pending with these figures. Two other fixes were considered and not run: a clock
+A third attempt, run the same way, started from a survey of the 1.2 ECO (its group places and every allowed
+leaf's registers, measured from the flops' origins). It showed that the longest stubs did not all come from
+geometry. A leaf took one flop, and the groups chose in their own order, so a flop found its nearest leaves
+taken: six of the lane's 15 flops and two of the strip's 20 do not hang on their nearest allowed leaf::
+
+    lane   spare_g12_flop  took clknet_leaf_37_clk 45.3 um   nearest clknet_leaf_49_clk  9.5 um
+           spare_g13_flop  took clknet_leaf_33_clk 32.9 um   nearest clknet_leaf_49_clk  2.2 um
+           spare_g03_flop  took clknet_leaf_17_clk 37.7 um   nearest clknet_leaf_16_clk 24.9 um
+           spare_g07_flop  took clknet_leaf_51_clk 25.8 um   nearest clknet_leaf_49_clk 24.2 um
+           spare_g14_flop  took clknet_leaf_13_clk  8.0 um   nearest clknet_leaf_32_clk  3.6 um
+           spare_g04_flop  took clknet_leaf_32_clk 13.8 um   nearest clknet_leaf_8_clk  13.2 um
+    strip  spare_h25_flop  2.9 um against 1.2 um, spare_h28_flop 1.9 um against 1.0 um
+
+The attempt let the flops choose nearest first, over the whole level, and let a leaf take up to three ("a few"
+in the plan's rule). 14 of the lane's flops and all 20 of the strip's then hang on their nearest leaf, and the
+longest lane stub falls from 45.3 to 26.9 um. The groups, their cells and the leaf rule were unchanged. Both
+routes ended with no violation, 41 and 82 nets freed. Its leaf hold check, the same script and bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and corner
+     - released 1.2
+     - third attempt
+   * - lane, SS
+     - 9 of 15 leaves over 2 ps, largest loss 6.9 ps (leaf 37)
+     - 4 of 11 leaves over, largest loss 5.4 ps (leaf 49, three flops)
+   * - lane, FF
+     - 1 leaf over, 2.1 ps (leaf 37)
+     - 1 leaf over, 2.2 ps (leaf 49)
+   * - strip, SS
+     - 1 of 20 leaves over, 2.2 ps (leaf 41)
+     - 2 of 18 leaves over, 2.3 ps (leaf 80, two flops) and 2.2 ps (leaf 41)
+   * - strip, FF
+     - passes, largest loss 1.7 ps
+     - passes, largest loss 1.7 ps
+
+It did not close the bound. The lane's worst loss moved to the leaf that took three flops, and the strip's leaf
+41 keeps its 7.9 um stub, which alone loses 2.2 ps at SS. The survey also shows why no assignment can close the
+lane at SS: six lane groups (``g00``, ``g03``, ``g04``, ``g06``, ``g07``, ``g08``) stand 13 to 27 um from every
+allowed leaf, and in the released ECO stubs of 13.8 to 37.7 um cost 2.7 to 4.6 ps at SS. Moving the groups
+toward the leaves was measured on the survey only: shifting each group centre up to 4 um within its grid cell
+already leaves a cell 36.4 um from its nearest group centre, beyond the 32.5 um bound of the Floorplan document, and still leaves stubs of 15 to 22 um.
+The strip's hold check in this attempt read release 1.2's lane Liberty, not one written from the attempt's lane.
+
+Release 1.2 keeps its ECO. The third attempt is not a clear gain (the lane's FF miss and the strip's SS misses
+stay, one more leaf fails in the strip), and taking it would change a released layout. The check stays open in
+signoff/pending with these figures, after three attempts. Two other fixes were considered and not run: a clock
 buffer ahead of each stub, which would change the clock tree that the frozen table keeps, and a leaf other than
-the nearest, which the leaf rule excludes.
+the nearest, which the leaf rule excludes. The Integration notes say which flops are off their nearest leaf.
 
 Not covered here
 ----------------
 
 The flat timing of both levels (``spare-flat``) passes, but its setup slack fell from +32.2 ps in release 1.1
-to +27.5 ps, on a path inside ``u_lane2`` from the gather queue to the multiplier. We have not traced how much of
-that comes from the spare flops' stubs. Neither attempt was taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
+to +27.5 ps. A session outside the repository timed both flat designs at SS in the functional mode (the flat
+timing script up to its slack, then the eight worst endpoints). In release 1.1 the worst paths run inside each
+lane from ``u_mac.sum_odd[1]`` to ``u_mac.u_accumulator.stage1_sum[27]`` (+32.2 ps); in 1.2 from
+``u_gather_queue.mac_x[17]``, clocked by ``clknet_leaf_53_clk``, to ``u_mac.u_multiplier.stage1_fraction[8]``
+(+27.5 ps), in all eight lanes alike. Leaf 53 took ``spare_g08_flop`` on a 26.9 um stub, and its registers' clock
+arrives 4.6 ps later at SS (the hold loss above), which is the 4.7 ps lost on this path. None of the three
+attempts was taken to final reports, GDS or views. The DRC sample of the recorded runs covers 36 of the
 lane's 130 windows and 236 of the strip's 1,176.
