@@ -36,10 +36,12 @@ ci-function-eco1:
 ci-function-lane:
 	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
 
-# Release 1.2 changes no RTL and no bench, so its two configurations are held to the lock alone.
+# Release 1.2 changes no RTL and no bench, so its two configurations are held to the lock and to their design
+# files. Where the checkout has no limits folder beside it, the lock has nothing to compare and is not applicable,
+# and a run that judges nothing fails; the design check reads each configuration's design JSON and its sources.
 ci-lock-eco2:
-	signoff run signoff/spmv_lane_eco2.toml --only lock -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane_eco2
-	signoff run signoff/spmv_eco2.toml --only lock -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco2
+	signoff run signoff/spmv_lane_eco2.toml --only lock,design -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane_eco2
+	signoff run signoff/spmv_eco2.toml --only lock,design -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco2
 
 # LANE FLOW
 # Through global placement, with the constraint, macro, supply and floorplan checks and the equivalence proof.
