@@ -72,7 +72,7 @@
       "+test=onebank",
       "+test=rows",
       "+test=verdict",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +case=largest",
       "+test=stalls +seed=2 +case=rows",
       "+test=core_reset",
       "+test=apb_reset",

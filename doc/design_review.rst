@@ -437,7 +437,8 @@ Release 1.2 adds spare cell groups to both levels as an ECO on the released rout
 Release 1.2). It changes no function, but it adds cells and clock sinks to both layouts and sets the rules for
 later fixes (:doc:`metal_only`). Findings 41 to 46 were raised against the spare cell plan, each with its failing
 case. Finding 47 came later, from the survey of the ECO's leaves in the third attempt on the leaf hold bound
-(run record eco2_01), and is recorded against release 1.2 as built.
+(run record eco2_01), and is recorded against release 1.2 as built. Findings 48 and 49 came from the bench work on the mutants
+that survived sign-off's draws (run record bench_01); they concern release 1.0's design and documents.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +511,22 @@ case. Finding 47 came later, from the survey of the ECO's leaves in the third at
        lane's flops and all of the strip's on their nearest leaf, but it did not close the leaf hold bound and
        would change a released layout.
      - survey and leaf hold checks of the third attempt in run record eco2_01
+   * - 48
+     - A ``rst_n`` pulse that begins and ends between two ``pclk`` edges never reaches the APB block, so a core
+       access that meets it cannot end "at once" with PSLVERR, as the Interface document's Resets section
+       said. Before release 1.2's bench additions no run checked what the access did.
+     - low
+     - The Resets section now says that such an access ends with PSLVERR when the core answers and has no
+       effect. The bench checks both, not the cycle.
+     - ``short_core_reset`` at the end of ``+test=core_reset`` (run record bench_01)
+   * - 49
+     - The Lane partition document has START_X clear the sum of y, but the lane keeps the last check's sum in
+       its report word until the next finish. A lane-level bench that reads the report word between START_X
+       and the finish would see the old sum.
+     - low
+     - None in the released lane. The hub reads report words only once every lane is done, so no strip port
+       shows it. The Lane partition document now says what the lane does.
+     - reasoning in run record bench_01 (mutant 103 of the strip's draw)
 
 Finding 27 worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -445,6 +445,9 @@ Resets
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 synchronizer, so that each domain leaves reset two or three of its cycles
 after the release.
+Counted in time from the release of ``rst_n``, ``ld_ready`` stays low in
+every ``clk`` cycle that begins less than two cycles after it, and is high in
+every cycle that begins three or more cycles after it.
 
 ``rst_n`` alone:
 
@@ -457,6 +460,11 @@ after the release.
   core is in reset ends at once with PSLVERR and has no effect. An access
   that is waiting for the core when ``rst_n`` asserts ends with PSLVERR; a
   command in it is dropped.
+
+A ``rst_n`` pulse that begins and ends between two ``pclk`` edges is never
+seen by the APB block. A core access that meets it ends with PSLVERR when the
+core answers, a few ``pclk`` cycles after the access begins, and has no
+effect.
 
 ``presetn`` alone:
 

@@ -157,6 +157,11 @@ lanes on ``bc``. Fields: data 127:0, op 131:128, lane 134:132, single 135.
 
 For BEAT_C and BEAT_X the hub sets ``lane`` to {n mod 2, 2'b00} for beat n.
 
+The lane does not clear its sum of y at START_X. The report word keeps the
+last check's sum until the next finish. The hub reads report words only once
+every lane is done, so no port of the strip shows the difference (Design
+review, finding 49).
+
 Readback
 --------
 

@@ -195,6 +195,23 @@ def case_small():
     return Case("small", lane_words, column_sums(lane_words), x, ABS_TOL, REL_TOL)
 
 
+# Lane 0 gets a one-word row in a column of its own whose product is the largest finite value,
+# so its y word, its c.x product and both sums end just below overflow.
+LARGEST_FINITE = 0x7F7FFFFF
+
+
+def case_largest():
+    lane_words, x = random_block(115, 64, 16)
+    used = {model.word_column(word) for words in lane_words for word in words}
+    column = next(j for j in range(0, model.COLUMNS, model.LANES) if j not in used)
+    x[column] = to_bits(2.0 ** 64)
+    lane_words[0].insert(0, make_word(0x5F7FFFFF, column, 1))
+    case = Case("largest", lane_words, column_sums(lane_words), x, ABS_TOL, REL_TOL)
+    if model.fp_mul(case.c[column], x[column]) != LARGEST_FINITE or case.block.sum_cx != LARGEST_FINITE:
+        raise SystemExit("largest: c.x does not reach the largest finite value")
+    return case
+
+
 # SECOND VECTOR
 # Word k of lane L reads bank (L + k) mod 8, except a sparse random set of words that read bank 6.
 # Their collisions stay short, so no gather queue fills and the model gives every lane's latency.
@@ -360,7 +377,7 @@ def case_nonfinite():
 
 
 CASES = [case_workload, case_roundtrip, case_onebank, case_rows, case_badsum,
-         case_infinite, case_rowsover, case_small, case_iterate, case_special, case_nonfinite]
+         case_infinite, case_rowsover, case_small, case_largest, case_iterate, case_special, case_nonfinite]
 
 
 # GATHER FIGURES

@@ -452,7 +452,7 @@ def test_uniform_block_within_the_specification():
 # CASES
 CASES_DIR = pathlib.Path(__file__).resolve().parent / "cases"
 CASE_NAMES = ["workload", "roundtrip", "onebank", "rows", "badsum", "infinite", "rowsover", "small",
-              "iterate", "special", "nonfinite"]
+              "largest", "iterate", "special", "nonfinite"]
 
 
 def read_hex(path):
