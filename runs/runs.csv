@@ -24,3 +24,4 @@ eco2_02_signoff,both,sign-off of spmv_lane_eco2 and spmv_eco2 (recorded),38.5,0,
 signoff_make_3,both,make signoff from a clean checkout (release 1.2; scan faults got empty paths),27.5,0,8.3,0,0,,0399d26,2026-12-22
 signoff_make_4,both,make signoff from a clean checkout (release 1.2; leaf hold bound open),27.5,0,8.3,0,0,,5be3e9f,2026-12-22
 release_1_2,both,sign-off --release of spmv_lane_eco2 and spmv_eco2 (clean checkout),38.5,0,8.0,0,0,,5be3e9f,2026-12-22
+bench_01_mutants,both,bench and mutants (sign-off function checks of all five configurations),not run,not run,not run,not run,not run,,83daf02,2026-12-22
