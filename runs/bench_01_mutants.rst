@@ -124,9 +124,10 @@ started, not the cycle. The Lane partition document had START_X clear the sum of
 next finish. No strip port shows it, and the document now says what the lane does. The Resets section also now
 states the release window in time, which both new reset checks read.
 
-Not run
--------
+Whole runs
+----------
 
-No whole sign-off run and no ``--release`` run took the new bench; the recorded runs of all releases used the
-bench before it. The figures in the record (block cycles, round trip, x load cycles, power) come from runs that
-did not change.
+``make signoff`` from a clean checkout of 83daf02 then signed off both 1.2 configurations whole with the new bench,
+lock and record compared (run record signoff_make_5). No ``--release`` run took the new bench; those of release
+1.2 used the bench before it. The figures in the record (block cycles, round trip, x load cycles, power) did not
+move.

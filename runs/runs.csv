@@ -25,3 +25,4 @@ signoff_make_3,both,make signoff from a clean checkout (release 1.2; scan faults
 signoff_make_4,both,make signoff from a clean checkout (release 1.2; leaf hold bound open),27.5,0,8.3,0,0,,5be3e9f,2026-12-22
 release_1_2,both,sign-off --release of spmv_lane_eco2 and spmv_eco2 (clean checkout),38.5,0,8.0,0,0,,5be3e9f,2026-12-22
 bench_01_mutants,both,bench and mutants (sign-off function checks of all five configurations),not run,not run,not run,not run,not run,,83daf02,2026-12-22
+signoff_make_5,both,make signoff from a clean checkout (bench additions; leaf hold bound open),27.5,0,8.3,0,0,,83daf02,2026-12-22
