@@ -30,3 +30,17 @@ check-release-1-2:
 release-1-2-hashes:
 	$(PYTHON) flow/scripts/layout_digest.py --build $(BUILD) --write $(RELEASE_1_2_HASHES) \
 		--level spmv_lane_eco2 $(RELEASE_1_2_LANE) --level spmv_eco2 $(RELEASE_1_2_STRIP)
+
+# Release 1.3's strip, from the fix's build folder. The lane is release 1.2's, which check-release-1-2 covers.
+RELEASE_1_3_HASHES = runs/release_1_3_hashes.csv
+RELEASE_1_3_STRIP := eco3/strip/final/spmv.def eco3/strip/final/spmv.v eco3/strip/final/spmv.gds \
+	$(addprefix eco3/views/spmv,.gds .lef .v _slow.lib _typical.lib _fast.lib _slow.spef _typical.spef \
+	_fast.spef _func.sdc _shift.sdc)
+
+.PHONY: check-release-1-3 release-1-3-hashes
+check-release-1-3:
+	$(PYTHON) flow/scripts/layout_digest.py --check $(RELEASE_1_3_HASHES) --build $(BUILD)
+
+release-1-3-hashes:
+	$(PYTHON) flow/scripts/layout_digest.py --build $(BUILD) --write $(RELEASE_1_3_HASHES) \
+		--level spmv_eco3 $(RELEASE_1_3_STRIP)

@@ -133,7 +133,7 @@ fails = "rtl"
 [frozen]
 start = "build/eco2/strip/final/spmv.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the clock gate's enable moves to the existing access_done net, so only the wires and vias of the two nets whose pins change may differ"
 
 # ECO SIZE
