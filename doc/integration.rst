@@ -331,6 +331,9 @@ The figures of the final layout are taken from these commands.
    * - spare groups, cells and leaves of release 1.2
      - ``make spares``
      - each level's change list
+   * - nets and masks that release 1.3 changes
+     - ``make fix-changes``
+     - ``build/eco3/strip/changes/``
 
 Release 1.1
 -----------
@@ -539,6 +542,74 @@ the slow corner moves from 159.3 to 159.7 ps, and the budgets now refer to
 ``clk`` and 570.8 ps for ``pclk``, and its budgets name other hub registers
 for both clocks. Every delay value in the four SDC files is the same as
 before.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes finding 27 of :doc:`design_review`: a core read that the
+core had served when ``rst_n`` asserted could reach ``apb_prdata`` cleared
+and without PSLVERR. The response register's clock gate now opens on
+``access_done`` alone, so a served read keeps its data through ``rst_n``
+(:doc:`interface`, Resets). It is the first fix made in metal alone
+(:doc:`metal_only`). Every cell of release 1.2's strip keeps its master and
+its place, fill included, and the lane is release 1.2's and unchanged. No
+port, pin, register or command changes.
+
+The ``ENA`` pin of ``u_hub.u_control.u_apb.u_response_gate.u_icg`` moves
+from the OR2 that formed the old enable to the existing ``access_done`` net.
+The OR2 stays in place with its output open. The fix uses no spare cell.
+
+Changed masks
+~~~~~~~~~~~~~
+
+A mask shop recuts only these four masks of the strip. Every other layer of
+the strip's GDS, and every cell below its top cell (the lane and the kit's
+cells), equals release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - change
+   * - V1
+     - one via removed (the OR2's output)
+   * - M2
+     - the old enable wire removed, 108 nm added to ``ENA``
+   * - V2
+     - one via added
+   * - M3
+     - one 36 nm stub added
+
+The M1 pad of the removed V1 via lies inside the OR2's own output pin, so
+the M1 data changes while its merged geometry does not, and M1 needs no new
+mask. ``make fix-changes`` compares both final DEF files net by net and
+layer by layer, and both GDS files cell by cell and by merged geometry, and
+lists the changes.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make fix-final`` builds the fixed strip and ``make fix-views`` writes its
+views to ``build/eco3/views/``, reads them back and compares them with
+release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - take again for 1.3
+   * - ``spmv.gds``
+     - yes, for the four masks above
+   * - ``spmv.v``, ``spmv_<corner>.spef``
+     - yes
+   * - ``spmv_<corner>.lib``, ``spmv_func.sdc``, ``spmv_shift.sdc``
+     - no, each equals release 1.2's byte for byte
+   * - ``spmv.lef``
+     - no, it equals release 1.0's byte for byte
+   * - the lane's views
+     - no, the lane is release 1.2's
+
+The scan chains and the test program are those of release 1.2.
 
 Software sequence
 -----------------

@@ -4,7 +4,7 @@ Metal-only changes
 From release 1.2 both levels carry groups of spare cells (:doc:`integration`, Release 1.2), placed as described
 in :doc:`floorplan` and :doc:`floorplan_top`, sections "Spare cells". A later functional fix can then be made in
 the wires and vias alone. Every cell of release 1.2 keeps its master and its place, fill included, so the base
-layers of the masks stay as they are. The fix expected for finding 27 is worked through in :doc:`design_review`.
+layers of the masks stay as they are. Release 1.3 fixed finding 27 so, as worked through in :doc:`design_review`.
 
 Starting point
 --------------
@@ -77,9 +77,10 @@ A metal-only fix changes connections, and with them wires and vias, and nothing 
 * A released pin that a fix ties to a group's tie net raises that net's load. Each tie net carries 15 pins, and
   the plan allows 16.
 
-The router then routes only the nets whose pins changed, with the incremental global route and the detailed
-routing that the release 1.2 ECO used (``flow/scripts/spares.tcl``). The RTL change is a patch in ``eco/`` that
-``make`` applies to a copy, as for release 1.1.
+The router then routes only the nets whose pins changed, in a scratch session that holds every other net (see
+below). The RTL and testbench changes are patches in a folder of their own under ``eco/`` (``eco/release_1_3/``
+for the first fix), which ``make`` applies to a copy in a build folder of its own, after release 1.1's patches.
+A fix's patches must not go into ``eco/rtl`` or ``build/eco``, since release 1.1 is rebuilt from those.
 
 Spare flops
 -----------
@@ -102,10 +103,49 @@ Sign-off of a fix
 Each fix has a sign-off configuration of its own with the level's limits, as ``spmv_lane_eco2`` and ``spmv_eco2``
 have for release 1.2. Its ``[frozen]`` table names release 1.2's final DEF as ``start``, and its ``keep`` list
 holds ``base_layers`` (the same cells in the same places, fill included) with ``ports``, ``pins``, ``pin_order``,
-``outline`` and ``clock_tree``. It cannot keep ``logic``, since the fix changes the function. The equiv check
+``outline`` and ``clock_tree``, and its ``layers`` list names every routing and cut layer that the fix did not
+change. It cannot keep ``logic``, since the fix changes the function. The equiv check
 compares the routed netlist with the synthesis of the patched RTL instead. The goals hold ``cells_added``,
 ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0.
 
 The ``base_layers`` item is only as good as its start. A start that does not rebuild to release 1.2's digests
 would hold the fix to another layout, so ``make check-release-1-2`` must pass on the same checkout before the
 fix's sign-off run.
+
+What the first fix learned
+--------------------------
+
+Release 1.3 is the first fix made this way. It moves the ``ENA`` pin of the APB response clock gate from the
+OR2's output to the existing ``access_done`` net on release 1.2's strip, and needs no spare (run record
+release_1_3, ``make fix-route`` and ``make fix-final``).
+
+Left to itself, the router moves the wires of other nets to make room for the new one, whatever their wire type.
+We therefore route in a scratch design read from the reconnected DEF, in which every net but the changed one is
+made special and each of its shapes becomes a special wire of the same size. That held 40,399 nets with 666,607
+shapes. The scratch session routes the changed net alone, and its wiring is copied item by item into the
+reconnected database, read back and compared (``flow/scripts/metal_fix_route.tcl`` and
+``flow/scripts/metal_fix_splice.tcl``). No net is routed in the database itself, so every other net's wiring in
+the final DEF is release 1.2's, line for line.
+
+* The router kept the ``access_done`` net's old wiring and added one piece to ``ENA``: 108 nm of M2, a V2 via and
+  36 nm of M3. It used the V1 via that the old enable net had on ``ENA``.
+* The old enable net was removed with its wire. The OR2's output is left open, as a free spare's is, and
+  sign-off's structure check accepts it without an entry.
+* The masks V1, M2, V2 and M3 change. M1 loses the pad of one via, which lies inside the OR2's own output pin, so
+  its data changes but its merged geometry does not.
+* M2 alone cannot serve such a connection. The global router needs a layer in each direction, and the detailed
+  router enters each pin once, so the new wire must meet the net's existing wiring. With M1 and M2 allowed, the
+  router routed the whole net anew, because its old wire used M3, and left three violations. M2 and M3 are the
+  layers that the net already used.
+* Routing took under 5 s on 8 threads (find and reconnect 0.6 s, scratch route 3.7 s, splice and checks 0.7 s).
+  The final report, extraction and GDS of the fix's flow variant took 18 s and the DEF and GDS comparison 45 s.
+
+``make fix-changes`` shows what a fix changed. ``flow/scripts/def_changes.py`` lists the nets and the layers whose
+shapes differ between two DEF files, and fails on any other net, cell or pin that differs.
+``flow/scripts/gds_changes.py`` compares two GDS files cell by cell and by the merged geometry of each layer around
+the changes, and fails if any cell but the top differs. Their layer lists give the ``[frozen] layers`` of the
+fix's sign-off and the masks to be cut again.
+
+A fix finds its cells by query and stops on anything unexpected: another master, another structure, or more than
+one candidate. Names can repeat in a routed database. The reset synchronizer's second stage appears twice in
+release 1.2's strip, once as a copy that the synthesis netlist does not have, so the trace accepts either.
