@@ -25,6 +25,7 @@
     "build/eco3/rtl/spmv_hub_check.sv",
     "build/eco3/rtl/spmv_hub_sequencer.sv",
     "build/eco3/rtl/spmv_apb.sv",
+    "build/eco3/tb/spmv_response_check.sv",
     "build/eco3/rtl/spmv_hub_control.sv",
     "build/eco3/rtl/spmv_hub.sv",
     "build/eco3/rtl/spmv_west_station.sv",

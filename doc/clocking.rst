@@ -224,6 +224,26 @@ Every path between ``pclk`` and ``clk`` ends in a two-flop synchronizer or in a 
 only after a synchronized toggle handshake. These paths are bounded to one core period (1.25 ns) with
 ``set_max_delay -ignore_clock_latency``, and their hold checks are cut.
 
+The APB block's command crossing is a toggle handshake. ``request`` toggles in the ``pclk`` domain when a
+core access starts, and the core answers by toggling ``acknowledge``. The answer travels back as held data:
+``response_data`` (32 bits) and ``response_error`` are loaded at the ``clk`` edge that toggles
+``acknowledge``, and the APB side takes them into ``read_data`` and PSLVERR at the ``pclk`` edge after its
+synchronizer shows the acknowledge. An access whose core is lost to ``rst_n`` ends at the edge at which
+``core_lost`` is seen instead. This qualified crossing rests on one rule:
+
+* From the ``clk`` edge that toggles ``acknowledge`` for the waiting access until the ``pclk`` edge that
+  takes ``read_data`` or ends the access by ``core_lost``, ``response_data`` does not change.
+* ``response_error`` is one bit and may change in that window. Either value gives an outcome that the
+  Interface allows (:doc:`interface`, Resets): the served data without PSLVERR, or PSLVERR with void data.
+
+From release 1.3 the response register's clock gate opens only in the cycle that serves an access, so the
+rule holds through ``rst_n``. ``rst_n`` changes ``response_data`` only when it asserts in the serving cycle,
+and then at the serving edge itself, where the window begins at the earliest, and that access ends with
+PSLVERR. In releases 1.0 to 1.2 the gate also opens on ``!rst_n``, and a reset inside the window clears the
+register while the APB side may be taking it (:doc:`design_review`, finding 27). The simulations have no
+delays, so that fault never shows at the ports. The testbench therefore checks the rule itself in every RTL
+run, with a check bound to the APB block.
+
 ``rst_n`` and ``presetn`` assert asynchronously and release through a synchronizer in each domain and each
 lane: one in each station, one in the hub, two in the APB block and one in each lane. Their inputs are bounded
 to 1.25 ns from the port to every synchronizer and every lane's ``rst_n`` pin, which the reset tree in the

@@ -339,10 +339,14 @@ both resets correct in the unit bench.
        response register clears in reset. This is release 1.0 behaviour
        for every core register.
      - medium
-     - Not changed in release 1.1, which changes no other register. Listed
-       as a known weakness in the README.
-     - not covered; a flat-netlist run stepping ``rst_n`` across the end of
-       a read is not part of the checks
+     - Fixed in release 1.3: the response register's clock gate opens only
+       when the core serves an access (worked through below). Release 1.1
+       left it, since it changes no other register, and releases 1.0 to 1.2
+       keep it (:doc:`interface`, Resets).
+     - the crossing check bound to the APB block in every testbench run of
+       release 1.3, with the sweep of ``rst_n`` across a COMMAND read at the
+       end of ``+test=core_reset``; the sign-off ``faults`` item
+       ``old_response_enable`` of ``spmv_eco3``
    * - 28
      - A CHECKS read while the core is in reset ends with PSLVERR but
        carries the last value read.
@@ -528,6 +532,68 @@ that survived sign-off's draws (run record bench_01); they concern release 1.0's
        shows it. The Lane partition document now says what the lane does.
      - reasoning in run record bench_01 (mutant 103 of the strip's draw)
 
+Release 1.3 change
+------------------
+
+Release 1.3 fixes finding 27 in metal alone on release 1.2's strip (:doc:`metal_only`). The RTL changes only the
+enable of the response register's clock gate, which becomes ``access_done``. Findings 50 to 54 were raised
+against the fix, its specification and its tests, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 50
+     - No simulation in the project has delays: the testbench, the gate simulation and the flat-netlist
+       simulation. At the ports a read that meets ``rst_n`` then ends either with the served data and no
+       PSLVERR or with PSLVERR, with release 1.2's enable as with 1.3's, so a port-level sweep cannot fail on
+       the fault.
+     - high
+     - The crossing's hold rule (:doc:`clocking`, Crossings and resets) is asserted instead, by a check bound
+       to the APB block in every run. With release 1.2's enable it fires in the sweep of ``+test=core_reset``
+       at every ``rst_n`` that falls between the acknowledge and the last ``clk`` edge before the capture.
+       The check's file is listed with the design files, because sign-off's design check refuses a bench file
+       that binds into the design. Synthesis never reads it and netlist runs leave it out, so it judges RTL
+       runs only.
+     - the crossing check; the sign-off ``faults`` item ``old_response_enable`` of ``spmv_eco3``;
+       ``make check-old-response-enable`` in CI, in which every failed run must end on the crossing check and
+       no run may print BENCH FAIL
+   * - 51
+     - ``rst_n`` still clears ``response_data`` in release 1.3 when it asserts in the cycle that serves an
+       access, since the clock gate is open in that cycle and the register's reset takes priority.
+     - low
+     - None in the RTL. That access ends with PSLVERR, whose data is void, and has no effect. The Interface
+       document's Resets section states it.
+     - the sweep's offsets in the serving cycle, which end with PSLVERR in ``+test=core_reset``
+   * - 52
+     - Release 1.1's five planted faults patch the copy in ``build/eco``. Named so in release 1.3's
+       configuration, they would leave 1.3's own copy clean and count as not caught.
+     - medium
+     - Every ``[[fault]]`` of ``spmv_eco3`` patches 1.3's copy in ``build/eco3``.
+     - the sign-off ``faults`` check of ``spmv_eco3``, in which each of the five must fail the bench
+   * - 53
+     - The Resets section said that an access waiting for the core when ``rst_n`` asserts ends with PSLVERR.
+       That is false, in every release, for an access that the core has already served: a read served just
+       before ``rst_n`` can end normally with its data, and a served command has already started.
+     - medium
+     - One rule for reads and writes: an access that the core has not served ends with PSLVERR and has no
+       effect, and one that it has served ends normally or with PSLVERR (:doc:`interface`, Resets).
+     - the sweep of ``rst_n`` across a read in ``+test=core_reset``, which counts the reads that end each way;
+       ``core reset in the crossing`` and ``short core reset`` in the same run for COMMAND writes
+   * - 54
+     - The four-state run has one core access, and that access is served. It therefore shows nothing of
+       ``apb_prdata`` after a core reset with no served access, which in release 1.3 carries whatever the
+       response register held, or an unknown value in simulation from power-up.
+     - low
+     - None. That data comes with PSLVERR and is void, and the four-state run judges control outputs only. It
+       is run on 1.3 as on 1.2, and nothing more is claimed from it.
+     - ``make check-xprop`` on release 1.3's RTL
+
 Finding 27 worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +601,8 @@ In the RTL of release 1.1 (``spmv_apb``, patched), the 32 bits of ``response_dat
 clock gate ``u_response_gate``, whose enable is ``access_done | !rst_n``. The register clears while ``rst_n`` is
 asserted, which is how a served read can reach ``apb_prdata`` partly cleared. The fix makes the enable
 ``access_done`` alone, so that the register loads only when the core serves an access and a served read's data
-survives ``rst_n``.
+survives ``rst_n``. Release 1.3 makes this change. Its register still clears when ``rst_n`` asserts in the cycle
+that serves an access, and that access ends with PSLVERR (finding 51).
 
 In release 1.2's routed netlist of the strip the enable is built as below. Every ``SDFHx1`` has only ``QN``, so
 the NOR2 of the two ``QN`` outputs is ``access_valid & access_serve``, which is ``access_done``.
@@ -610,3 +677,7 @@ FF, outside the recorded checks) gives the enable's present margins. Setup at SS
 from the reset synchronizer through the OR2. Hold at FF has 92.1 ps, on the path from ``access_serve`` through the
 NOR2 and the OR2, of which the OR2 takes 12.0 ps. Moving ``ENA`` to ``_17520_`` takes the OR2 out of that path and
 leaves about 80 ps. The fix's own sign-off measures it again.
+
+Release 1.3 made the fix as planned (run record release_1_3). ``flow/scripts/metal_fix.tcl`` found the same
+cells and nets by query, the ``ENA`` wire routed, and the fallback on ``spare_h26_tie_low`` was not needed. The
+enable's hold slack at FF is 82.7 ps and its setup slack at SS 960.3 ps (``make fix-timing``).

@@ -457,9 +457,35 @@ every cycle that begins three or more cycles after it.
 * drops ``ld_ready`` and ``res_valid`` as soon as it asserts;
 * leaves the APB registers (ABS_TOL, REL_TOL, COUNT) as they are;
 * a core access (COMMAND, STATUS and the other core registers) while the
-  core is in reset ends at once with PSLVERR and has no effect. An access
-  that is waiting for the core when ``rst_n`` asserts ends with PSLVERR; a
-  command in it is dropped.
+  core is in reset ends at once with PSLVERR and has no effect.
+
+The core serves a core access in one ``clk`` cycle, in which it reads the
+register or takes the write. A core access that is in progress when
+``rst_n`` asserts ends by one rule, for reads and writes alike:
+
+* An access that the core has not served ends with PSLVERR and has no
+  effect. A command in it is dropped.
+* An access that the core has served ends either normally or with PSLVERR.
+  A read that ends normally returns the data that the core served. A write
+  has taken effect before the reset, and the reset then clears the core
+  registers as usual. A served COMMAND write has had its command accepted or
+  refused, and the reset ends whatever the command started, so after the
+  reset the phase is idle and COMMAND reads 0, whichever way the write ends.
+* If ``rst_n`` asserts in the cycle that serves the access, the access ends
+  with PSLVERR and has no effect.
+
+The data of a read that ends with PSLVERR is void, as for every core
+register.
+
+From release 1.3 the response register, which carries a read's data to the
+APB side, keeps its value across ``rst_n``. It loads only in the cycle that
+serves an access, and it clears only when ``rst_n`` asserts in that cycle,
+whose access then ends with PSLVERR. In releases 1.0 to 1.2 ``rst_n`` clears
+the response register in every cycle of the reset, while the APB side may be
+taking it. A read that the core has served can then return a partly cleared
+word without PSLVERR (:doc:`design_review`, finding 27), so with those
+releases the data of every core read that overlaps a core reset must be
+taken as void.
 
 A ``rst_n`` pulse that begins and ends between two ``pclk`` edges is never
 seen by the APB block. A core access that meets it ends with PSLVERR when the

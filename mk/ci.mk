@@ -1,6 +1,7 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks ci-early-lane ci-early-spmv
+CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks \
+  ci-early-lane ci-early-spmv
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
 
@@ -32,6 +33,12 @@ ci-function-eco1:
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/spmv_eco1.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco1
 	$(MAKE) --no-print-directory check-checks-wrap
+
+# Release 1.3's patched RTL and testbench, and the old response enable, which only the crossing check can catch.
+ci-function-eco3:
+	$(MAKE) --no-print-directory fix-sources
+	signoff run signoff/spmv_eco3.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_eco3
+	$(MAKE) --no-print-directory check-old-response-enable BENCH_JOBS=$(CI_THREADS)
 
 ci-function-lane:
 	signoff run signoff/spmv_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci_lane
