@@ -59,8 +59,8 @@ FIX_CHECKS_BUILD = $(FIX_BUILD)/checks
 FIX_VIEWS := $(FIX_BUILD)/views
 
 .PHONY: fix-views fix-views-write
-fix-views-write:
-	$(call spare_inputs,$(FIX_STRIP_ODB) $(FIX_STRIP)/final/spmv.gds $(SPARE_VIEWS)/spmv_lane/spmv_lane.lef)
+$(FIX_VIEWS)/spmv.lef: $(FIX_STRIP)/final/spmv.gds $(BUILD)/eco2/views/spmv.lef flow/spmv/views.tcl \
+		flow/scripts/handoff_sdc.tcl $(TOP_SDC)
 	rm -rf $(FIX_VIEWS)
 	mkdir -p $(FIX_VIEWS)
 	sed -e '/^source constraints\/spmv_ports.sdc/{r constraints/spmv_ports.sdc' -e 'd}' \
@@ -84,6 +84,8 @@ fix-views-write:
 	    > $(FIX_VIEWS)/handoff_spmv_$$mode.log 2>&1 || { tail $(FIX_VIEWS)/handoff_spmv_$$mode.log; exit 1; }; \
 	done
 	! grep -lE "^ *source|at_mean_arrival" $(FIX_VIEWS)/spmv_*.sdc
+
+fix-views-write: $(FIX_VIEWS)/spmv.lef
 
 # The read-back, then each file that integration may keep, against release 1.2's.
 fix-views: fix-views-write
@@ -214,3 +216,22 @@ fix-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# PICTURE
+# doc/images/fix_enable.png, the shapes that the fix removed (red) and added (green) over the fixed strip's M1 to
+# M3, from both releases' GDS by flow/scripts/fix_picture.py, and committed with it.
+FIX_PICTURE_DIR = $(FIX_BUILD)/picture
+
+$(FIX_PICTURE_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SPARE_STRIP)/final/spmv.gds $(FIX_STRIP)/final/spmv.gds flow/scripts/fix_picture.py --value 1.0
+
+doc/images/fix_enable.png: $(FIX_PICTURE_DIR)/inputs.sha
+	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) flow/scripts/fix_picture.py --margin 1.0 --before $(SPARE_STRIP)/final/spmv.gds \
+		--after $(FIX_STRIP)/final/spmv.gds --png $(FIX_PICTURE_DIR)/fix.png > $(FIX_PICTURE_DIR)/picture.log 2>&1 \
+		|| (tail $(FIX_PICTURE_DIR)/picture.log; exit 1)
+	grep "^picture:" $(FIX_PICTURE_DIR)/picture.log
+	convert $(FIX_PICTURE_DIR)/fix.png -colors 64 -strip $@
+
+.PHONY: fix-picture
+fix-picture: doc/images/fix_enable.png

@@ -8,7 +8,7 @@ SIGNOFF_CHECKS := check-release-1-0 check-release-1-1 check-release-1-2 check-re
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory lane-final top-gds views eco-final eco-views spares fix-synth fix-final
+	$(MAKE) --no-print-directory lane-final top-gds views eco-final eco-views spares fix-synth fix-final fix-views-write
 	status=0; \
 	signoff run signoff/spmv_lane_eco2.toml -j $(THREADS) || status=1; \
 	signoff run signoff/spmv_eco3.toml -j $(THREADS) || status=1; \

@@ -26,3 +26,4 @@ signoff_make_4,both,make signoff from a clean checkout (release 1.2; leaf hold b
 release_1_2,both,sign-off --release of spmv_lane_eco2 and spmv_eco2 (clean checkout),38.5,0,8.0,0,0,,5be3e9f,2026-12-22
 bench_01_mutants,both,bench and mutants (sign-off function checks of all five configurations),not run,not run,not run,not run,not run,,83daf02,2026-12-22
 signoff_make_5,both,make signoff from a clean checkout (bench additions; leaf hold bound open),27.5,0,8.3,0,0,,83daf02,2026-12-22
+release_1_3,spmv_eco3,metal-only fix of finding 27 on release 1.2's strip; whole sign-off --record,61.0,0,10.2,0,0,,c6546d1,2026-12-22

@@ -47,6 +47,22 @@ spmv_eco2,setup_slack_ns,0.061043
 spmv_eco2,synth_cells,18993
 spmv_eco2,timed_endpoints,31948
 spmv_eco2,wire_length_um,327620
+spmv_eco3,bench_block_cycles,1763
+spmv_eco3,bench_round_trip_cycles,8
+spmv_eco3,bench_xload_cycles,512
+spmv_eco3,cell_area_um2,5055.76
+spmv_eco3,core_area_um2,112674
+spmv_eco3,die_area_um2,112674
+spmv_eco3,excepted_endpoints,642
+spmv_eco3,exceptions,9
+spmv_eco3,hold_slack_ns,0.01022
+spmv_eco3,max_delays_ns,1.25
+spmv_eco3,period_ns,1.25
+spmv_eco3,power_mw,216.18
+spmv_eco3,setup_slack_ns,0.061043
+spmv_eco3,synth_cells,18917
+spmv_eco3,timed_endpoints,31948
+spmv_eco3,wire_length_um,327620
 spmv_lane,bench_block_cycles,1763
 spmv_lane,bench_round_trip_cycles,8
 spmv_lane,bench_xload_cycles,512
