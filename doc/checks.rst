@@ -311,3 +311,57 @@ The scan check fails on the copies that ``flow/scripts/scan_faults.py`` writes, 
 fails on a leaf name that is not in the database, an unparsed change list line, a leaf whose buffer differs, a
 spare flop that is not on its leaf, a loss bound of -1 ps, and an SDC with 50 ps of hold uncertainty. The
 clock level comparison fails when a spare flop is not counted.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one connection of the 1.2 strip, so its checks read release 1.3's patched sources, the fixed
+strip and the 1.2 lane. Each is a target of ``mk/release_1_3.mk``, ``mk/metal_fix.mk`` or
+``mk/release_1_3_bench.mk`` with a folder of its own under ``build/eco3``, and ``make fix-checks`` runs them all.
+The lane's own checks are release 1.2's targets, since the lane does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result (run record release_1_3)
+   * - ``fix-changes``
+     - 1.2 and 1.3 final DEF and GDS of the strip
+     - two nets changed, both named by the fix. Shapes differ on M1, V1, M2, V2 and M3 in the DEF and in the
+       merged geometry of V1, M2, V2 and M3. No other cell of the GDS differs
+   * - ``fix-timing``
+     - the enable path into the response clock gate, on 1.2 and 1.3, each with its own extraction
+     - setup +765.0 to +960.3 ps at SS, hold +92.1 to +82.7 ps at FF
+   * - ``check-old-response-enable``
+     - 1.3's sources with the old enable, the 1.3 testbench
+     - the bench fails in ``core_reset`` on the crossing check and nowhere else
+   * - ``fix-check-xprop``
+     - 1.3 RTL top
+     - 6 passed, 0 failed
+   * - ``fix-check-scan-spmv``, ``fix-check-scan-faults``
+     - the 1.3 strip with the 1.2 lane in all eight places, and the bad copies of both levels
+     - 4 passed, chains as in 1.2. Each bad copy fails on exactly its expected line
+   * - ``fix-targets-spmv``
+     - the 1.3 strip with the 1.2 lane
+     - SLVT 1.6% of its own cells and 5.9% overall, widest plain channel 2.160 um
+   * - ``fix-flat``
+     - 1.3 strip and 1.2 lane, both modes, SS and FF
+     - every session passes, with release 1.2's figures
+   * - ``fix-clock-levels``
+     - release 1.2's pair, then release 1.3's, functional mode
+     - every level has exactly release 1.2's registers, lanes within -7.8 to +13.0 ps at SS
+   * - ``fix-flat-sim``
+     - the 1.3 strip's and the 1.2 lane's netlists, 1.3 testbench, with ``core_reset``
+     - round trip 8 cycles, workload matches the reference model, the sweep gives 114 reads as on RTL
+   * - ``fix-views``
+     - the strip's views from the 1.3 database beside the 1.2 lane's
+     - every view reads back. LEF equals 1.0's, Liberty and SDC equal 1.2's
+   * - ``fix-leaf-hold-spmv``
+     - the strip's spare-flop leaves, release 1.1 against 1.3
+     - fails as for 1.2: one leaf loses 2.2 ps at SS, every slack positive
+
+``def_changes.py`` fails on a component moved by one site, on a segment of another net shifted, and when the
+fix's own nets are not allowed. ``gds_changes.py`` fails on a shape added to the lane's cell.
+``check-old-response-enable`` fails when the patch changes only a comment (the bench passes), on a fault that
+prints BENCH FAIL, and on the old enable together with another fault.
