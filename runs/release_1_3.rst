@@ -201,6 +201,28 @@ after it, and ``make release-1-3-hashes`` then wrote the digests of the fixed st
 and of its hand-off views (runs/release_1_3_hashes.csv, 14 files).
 
 
+Release runs
+------------
+
+``make signoff`` on a clean checkout of d464822 beside the limits folder rebuilt all four releases to their
+digests and signed off both configurations (run record signoff_make_6). On the same checkout, with its databases,
+``signoff run signoff/spmv_lane_eco2.toml --release -j 4`` took 708 s and ``signoff run signoff/spmv_eco3.toml
+--release -j 8`` 1,809 s::
+
+    SIGNOFF PASS spmv_lane_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       22 of 22 items passed, 123 s
+    PASS  drc          3 of 3 items passed, 1544 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 256 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS spmv_eco3: 32 passed; not applicable: antenna, rebuilt
+
+Each report marks its run as a release run with nothing left unrun. The strip's ``levels`` check read the lane's
+release run of the same checkout.
+
 Not run or open
 ---------------
 

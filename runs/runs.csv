@@ -27,3 +27,5 @@ release_1_2,both,sign-off --release of spmv_lane_eco2 and spmv_eco2 (clean check
 bench_01_mutants,both,bench and mutants (sign-off function checks of all five configurations),not run,not run,not run,not run,not run,,83daf02,2026-12-22
 signoff_make_5,both,make signoff from a clean checkout (bench additions; leaf hold bound open),27.5,0,8.3,0,0,,83daf02,2026-12-22
 release_1_3,spmv_eco3,metal-only fix of finding 27 on release 1.2's strip; whole sign-off --record,61.0,0,10.2,0,0,,c6546d1,2026-12-22
+signoff_make_6,both,make signoff from a clean checkout (release 1.3; leaf hold bound open),27.5,0,8.3,0,0,,d464822,2026-12-23
+release_1_3_release,both,sign-off --release of spmv_lane_eco2 and spmv_eco3 (clean checkout),61.0,0,10.2,0,0,,d464822,2026-12-23
