@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--share", type=float, required=True, help="spare cells as a share of the level's cells")
     parser.add_argument("--dense", type=int, required=True, help="groups at the likeliest fixes")
+    parser.add_argument("--master", action="append", default=[], metavar="FUNCTION=MASTER",
+                        help="a function's cell, for a DEF whose mix is not yet final (a floorplan)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -140,12 +142,22 @@ def main():
     cells = [(name, master) for name, master in components if not is_filler(master) and master in inputs]
     mix = Counter(master for _, master in cells)
     hold_mix = Counter(master for name, master in cells if name.startswith("hold"))
-    if not cells or not hold_mix:
+    if any("=" not in item for item in args.master):
+        sys.exit("spare_plan: --master takes FUNCTION=MASTER")
+    chosen = dict(item.split("=", 1) for item in args.master)
+    for function, master in chosen.items():
+        if function not in [entry[0] for entry in FUNCTIONS]:
+            sys.exit(f"spare_plan: no function {function}")
+        if master not in inputs:
+            sys.exit(f"spare_plan: {master} for {function} is not in the cell LEFs")
+    if not cells or not (hold_mix or "hold" in chosen):
         sys.exit("spare_plan: no cells or no hold buffers in the DEF")
 
     contents = []
     for function, family, tie in FUNCTIONS:
-        if family is None:
+        if function in chosen:
+            master = chosen[function]
+        elif family is None:
             master = hold_mix.most_common(1)[0][0]
         else:
             pattern = re.compile(rf"^{family}x[\d]+f?{LVT}$")
