@@ -25,3 +25,45 @@ $(GRADE_SRC)/sources.done: $(GRADE_SRC)/sources.sha
 	touch $@
 
 grade-sources: $(GRADE_SRC)/sources.done
+
+# GRADE FLOW
+# The grade runs the lane's and the strip's own targets in a make of its own, with its build folder, constraints,
+# configuration and sources in place of release 1.0's. `make grade-lane-cts` runs lane-cts so, and likewise any
+# other target of mk/lane.mk, mk/top.mk and the checks.
+grade_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+GRADE_LANE_SOURCES = $(call grade_files,designs/spmv_lane_900.json)
+GRADE_TOP_SOURCES = $(filter-out $(GRADE_SRC)/rtl/spmv_lane% $(GRADE_SRC)/rtl/spmv_sram_% $(GRADE_SRC)/tb/%,\
+	$(call grade_files,designs/spmv_900.json))
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE_BUILD=$(GRADE_BUILD) GRADE_FLOW=1 \
+	LANE_CONSTRAINTS=constraints/spmv_lane_900 LANE_CONFIG_FILES="flow/spmv_lane/config.mk flow/spmv_lane_900/config.mk" \
+	TOP_CONSTRAINTS=constraints/spmv_900 TOP_CONFIG_FILES="flow/spmv/config.mk flow/spmv_900/config.mk" \
+	TOP_LIMITS=signoff/spmv_900.limits.toml LANE_SOURCES="$(GRADE_LANE_SOURCES)" TOP_SOURCES="$(GRADE_TOP_SOURCES)"
+
+grade-%: $(GRADE_SRC)/sources.done
+	$(GRADE_MAKE) $*
+
+# SPARE GROUPS
+# Each level's plan comes from its floorplan's DEF, with release 1.2's share and mix, the reach bound at the grade's
+# period, and the buffers that the floorplan cannot show yet (hold buffers and 1.2's BUFx2) named.
+GRADE_SPARE_PLAN_RUN = $(PYTHON) flow/scripts/spare_plan.py --lef $(SPARE_KIT_LEFS) \
+	--liberty $(LANE_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz --rc $(LANE_PLATFORM)/setRC.tcl \
+	--period-ns 1.111 --share $(SPARE_SHARE) --master hold=BUFx2_ASAP7_75t_L --master buf=BUFx2_ASAP7_75t_L
+
+ifeq ($(GRADE_FLOW),1)
+LANE_PLACE_EXTRA = $(LANE_BUILD)/spares/plan.tcl flow/scripts/spare_groups.tcl flow/spmv_lane_900/post_global_place.tcl
+TOP_PLACE_EXTRA = $(TOP_BUILD)/spares/plan.tcl flow/scripts/spare_groups.tcl flow/spmv_900/post_global_place.tcl
+
+# The level's own makefiles come later, so the rules name their folders from BUILD.
+$(BUILD)/spmv_lane/spares/plan.tcl: $(BUILD)/spmv_lane/orfs/results/asap7/spmv_lane/base/2_floorplan.odb \
+		flow/scripts/spare_plan.py
+	mkdir -p $(@D)
+	$(GRADE_SPARE_PLAN_RUN) --def $(BUILD)/spmv_lane/floorplan/spmv_lane.def --dense $(words $(SPARE_LANE_DENSE)) \
+		--tcl $@.tmp --summary $(@D)/plan.json
+	mv $@.tmp $@
+
+$(BUILD)/spmv/spares/plan.tcl: $(BUILD)/spmv/floorplan/spmv.def flow/scripts/spare_plan.py
+	mkdir -p $(@D)
+	$(GRADE_SPARE_PLAN_RUN) --def $< --dense $(words $(SPARE_STRIP_DENSE)) --tcl $@.tmp --summary $(@D)/plan.json
+	mv $@.tmp $@
+endif

@@ -27,8 +27,12 @@ LANE_CELL_LEFS := $(LANE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_PL
 	$(LANE_PLATFORM)/lef/fakeram_256x64.lef $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
 # The platform's list, DFFHQx4 and the falling-edge flops, which have no scan twin, and SLVT flops.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_SL
+# A grade of its own passes its constraints' prefix, its configuration files and its sources.
+LANE_CONSTRAINTS ?= constraints/spmv_lane
+LANE_CONFIG_FILES ?= flow/spmv_lane/config.mk
+LANE_CONFIG = $(lastword $(LANE_CONFIG_FILES))
 LANE_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/spmv_lane.json'))['files']))")
-LANE_SDC := constraints/spmv_lane_func.sdc constraints/spmv_lane_shift.sdc constraints/spmv_lane_ports.sdc
+LANE_SDC := $(LANE_CONSTRAINTS)_func.sdc $(LANE_CONSTRAINTS)_shift.sdc $(LANE_CONSTRAINTS)_ports.sdc
 
 # SYNTHESIS
 $(LANE_BUILD)/synth/inputs.sha: FORCE
@@ -42,7 +46,7 @@ $(LANE_BUILD)/synth/spmv_lane.v: $(LANE_BUILD)/synth/inputs.sha
 	SYNTH_LIBERTY="$(LANE_LIBERTY)" SYNTH_TECH_LEF=$(LANE_TECH_LEF) SYNTH_CELL_LEFS="$(LANE_CELL_LEFS)" \
 	SYNTH_DONT_USE="$(LANE_DONT_USE)" SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
-	SYNTH_SDC=constraints/spmv_lane_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC=$(LANE_CONSTRAINTS)_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	mv $@.tmp $@
@@ -69,7 +73,7 @@ lane-plan: $(LANE_BUILD)/plan/plan.tcl
 LANE_ORFS_HOME := $(LANE_BUILD)/orfs
 LANE_RESULTS := $(LANE_ORFS_HOME)/results/asap7/spmv_lane/base
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/spmv_lane/config.mk) WORK_HOME=$(abspath $(LANE_ORFS_HOME)) \
+	DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) WORK_HOME=$(abspath $(LANE_ORFS_HOME)) \
 	LANE_BUILD=$(abspath $(LANE_BUILD)) NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)" \
 	$(FLOW_TOOL_VARS)
 
@@ -83,7 +87,7 @@ endef
 
 # FLOORPLAN
 LANE_FLOORPLAN_INPUTS := $(LANE_BUILD)/synth/spmv_lane.v $(addprefix $(LANE_BUILD)/plan/,plan.tcl pins.tcl floorplan.mk) \
-	$(LANE_SDC) flow/spmv_lane/config.mk \
+	$(LANE_SDC) $(LANE_CONFIG_FILES) \
 	flow/spmv_lane/scan_swap.tcl flow/spmv_lane/macro_place.tcl flow/spmv_lane/macro_check.tcl \
 	flow/spmv_lane/pdn.tcl flow/spmv_lane/supply_check.tcl flow/spmv_lane/export.tcl tools/tools.mk
 
@@ -100,10 +104,12 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # The pins are placed with the floorplan, so the stock pin placement is replaced by a copy.
+# A grade adds the files that its own placement hooks read.
+LANE_PLACE_EXTRA ?=
 LANE_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/spmv_lane/scan_stitch.tcl flow/spmv_lane/supply_check.tcl \
-	flow/spmv_lane/export.tcl flow/spmv_lane/check_constraints.tcl flow/spmv_lane/config.mk
+	flow/spmv_lane/export.tcl flow/spmv_lane/check_constraints.tcl $(LANE_CONFIG_FILES) $(LANE_PLACE_EXTRA)
 
-$(LANE_BUILD)/place.sha: $(LANE_RESULTS)/2_floorplan.odb FORCE
+$(LANE_BUILD)/place.sha: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_EXTRA) FORCE
 	@[ -f $(LANE_RESULTS)/3_place.odb ] || rm -f $@
 	@$(STAMP) $@ $(LANE_PLACE_INPUTS)
 
@@ -113,7 +119,7 @@ $(LANE_BUILD)/place/spmv_lane.def: $(LANE_BUILD)/place.sha
 	cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb
 	$(LANE_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call lane_export,place,3_place)
-	for sdc in constraints/spmv_lane_func.sdc constraints/spmv_lane_shift.sdc; do \
+	for sdc in $(LANE_CONSTRAINTS)_func.sdc $(LANE_CONSTRAINTS)_shift.sdc; do \
 	  CHECK_DESIGN=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_LIBERTY="$(LANE_LIBERTY)" \
 	    $(LAYOUT_RUN) flow/spmv_lane/check_constraints.tcl > $(@D)/constraints_$$(basename $$sdc .sdc).log 2>&1 \
 	    || { grep -v "^read " $(@D)/constraints_$$(basename $$sdc .sdc).log | tail -30; exit 1; }; \
@@ -125,14 +131,14 @@ lane-place: $(LANE_BUILD)/place/spmv_lane.def
 # TIMING AT PLACEMENT
 # Worst slack and the near-critical ends by unit. It fails when the worst slack misses 5% of the period.
 lane-timing: $(LANE_BUILD)/place/spmv_lane.def
-	PLACE_ODB=$(LANE_RESULTS)/3_place.odb TIMING_LIBERTY="$(LANE_LIBERTY)" TIMING_SDC=constraints/spmv_lane_func.sdc \
+	PLACE_ODB=$(LANE_RESULTS)/3_place.odb TIMING_LIBERTY="$(LANE_LIBERTY)" TIMING_SDC=$(LANE_CONSTRAINTS)_func.sdc \
 		$(LAYOUT_RUN) flow/spmv_lane/report_timing.tcl > $(LANE_BUILD)/place/timing.log 2>&1; \
 		status=$$?; sed -n '/^unit/,/^$$/p' $(LANE_BUILD)/place/timing.log; grep -E "^TIMING|^Error" $(LANE_BUILD)/place/timing.log; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 lane-check: $(LANE_BUILD)/place/spmv_lane.def
 	$(PYTHON) flow/scripts/check_floorplan.py --plan $(LANE_BUILD)/plan/plan.json --def $< \
-		--config flow/spmv_lane/config.mk --scan-chains 4
+		--config $(LANE_CONFIG) --scan-chains 4
 
 # EQUIVALENCE
 # The placed netlist against the RTL that synthesis read, with scan held off and the scan outputs taken off
@@ -172,7 +178,7 @@ define lane_corners
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    liberty="$(LANE_LIBERTY)"; [ $$corner = fast ] && liberty="$(LANE_LIBERTY_FAST)"; \
-	    REPORT_ODB=$(LANE_RESULTS)/$(2).odb REPORT_SDC=constraints/spmv_lane_$$mode.sdc REPORT_LIBERTY="$$liberty" \
+	    REPORT_ODB=$(LANE_RESULTS)/$(2).odb REPORT_SDC=$(LANE_CONSTRAINTS)_$$mode.sdc REPORT_LIBERTY="$$liberty" \
 	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_PARASITICS=$(3) FLOW_HOME=$(FLOW_HOME) \
 	      $(LAYOUT_RUN) flow/spmv_lane/report_corners.tcl > $(LANE_BUILD)/$(1)/timing_$${mode}_$$corner.log 2>&1 \
 	      || { tail $(LANE_BUILD)/$(1)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -190,7 +196,7 @@ endef
 
 # CLOCK TREE
 # The tree, then setup and hold repair at both corners in the tree step's own hook.
-LANE_CTS_INPUTS := $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/spmv_lane/config.mk flow/spmv_lane/cts_prepare.tcl \
+LANE_CTS_INPUTS := $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_CONFIG_FILES) flow/spmv_lane/cts_prepare.tcl \
 	flow/spmv_lane/cts_repair.tcl flow/spmv_lane/report_corners.tcl
 
 # A floorplan run empties the flow's folder, so a stage whose database is gone runs again whatever its stamp says.
@@ -208,7 +214,7 @@ lane-cts: $(LANE_BUILD)/cts/spmv_lane.def
 
 # ROUTING
 # Global route with repair on its parasitics, detailed route, then filler cells in every gap of the rows.
-LANE_ROUTE_INPUTS := $(LANE_RESULTS)/4_cts.odb flow/spmv_lane/config.mk flow/spmv_lane/route_layers.tcl \
+LANE_ROUTE_INPUTS := $(LANE_RESULTS)/4_cts.odb $(LANE_CONFIG_FILES) flow/spmv_lane/route_layers.tcl \
 	flow/spmv_lane/extract.tcl flow/spmv_lane/report_corners.tcl
 
 $(LANE_BUILD)/route.sha: $(LANE_BUILD)/cts/spmv_lane.def FORCE
@@ -247,8 +253,8 @@ LANE_VIEWS_DIR := $(LANE_BUILD)/views
 $(LANE_VIEWS_DIR)/spmv_lane.lef: $(LANE_BUILD)/final/spmv_lane.gds flow/spmv_lane/views.tcl $(LANE_SDC)
 	rm -rf $(LANE_VIEWS_DIR)
 	mkdir -p $(LANE_VIEWS_DIR)
-	sed -e '/^source constraints\/spmv_lane_ports.sdc/{r constraints/spmv_lane_ports.sdc' -e 'd}' \
-		constraints/spmv_lane_func.sdc | sed '/^set_driving_cell/d' > $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
+	sed -e '\|^source $(LANE_CONSTRAINTS)_ports.sdc|{r $(LANE_CONSTRAINTS)_ports.sdc' -e 'd}' \
+		$(LANE_CONSTRAINTS)_func.sdc | sed '/^set_driving_cell/d' > $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
 	! grep -E "set_driving_cell|^ *source +[^/ ]" $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
 	grep -q "set_input_delay" $(LANE_VIEWS_DIR)/spmv_lane_views.sdc
 	for corner in fast typical slow; do \

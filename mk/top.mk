@@ -16,9 +16,14 @@ top: top-place
 # The lane is a library cell here, so its own modules and memories stay out of the sources.
 TOP_SOURCES := $(filter-out rtl/spmv_lane% rtl/spmv_sram_%,\
 	$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+# A grade of its own passes its constraints' prefix, configuration files and limits.
+TOP_CONSTRAINTS ?= constraints/spmv
+TOP_CONFIG_FILES ?= flow/spmv/config.mk
+TOP_CONFIG = $(lastword $(TOP_CONFIG_FILES))
+TOP_LIMITS ?= signoff/spmv.limits.toml
 TOP_LIBERTY = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(LANE_LIBERTY)) $(TOP_LANE_LIB)
 TOP_CELL_LEFS = $(filter-out %/fakeram_256x64.lef %/fakeram7_256x32.lef,$(LANE_CELL_LEFS)) $(TOP_LANE_LEF)
-TOP_SDC := constraints/spmv_func.sdc constraints/spmv_shift.sdc constraints/spmv_ports.sdc
+TOP_SDC := $(TOP_CONSTRAINTS)_func.sdc $(TOP_CONSTRAINTS)_shift.sdc $(TOP_CONSTRAINTS)_ports.sdc
 
 # SYNTHESIS
 $(TOP_BUILD)/synth/inputs.sha: FORCE
@@ -32,7 +37,7 @@ $(TOP_BUILD)/synth/spmv.v: $(TOP_BUILD)/synth/inputs.sha
 	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_TECH_LEF=$(LANE_TECH_LEF) SYNTH_CELL_LEFS="$(TOP_CELL_LEFS)" \
 	SYNTH_DONT_USE="$(LANE_DONT_USE)" SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_L \
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
-	SYNTH_SDC=constraints/spmv_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC=$(TOP_CONSTRAINTS)_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@.tmp \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	mv $@.tmp $@
@@ -58,7 +63,7 @@ TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/spmv/base
 TOP_REPORTS := $(TOP_ORFS_HOME)/reports/asap7/spmv/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/spmv/config.mk) WORK_HOME=$(abspath $(TOP_ORFS_HOME)) \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS_HOME)) \
 	SPMV_BUILD=$(abspath $(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)" $(FLOW_TOOL_VARS)
 
@@ -74,7 +79,7 @@ endef
 
 # FLOORPLAN
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/spmv.v $(TOP_BUILD)/floorplan/geometry.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB) \
-	$(TOP_SDC) flow/spmv/config.mk flow/spmv/strip.tcl flow/spmv/place_lanes.tcl flow/spmv/place_ports.tcl \
+	$(TOP_SDC) $(TOP_CONFIG_FILES) flow/spmv/strip.tcl flow/spmv/place_lanes.tcl flow/spmv/place_ports.tcl \
 	flow/spmv/channels.tcl flow/spmv/place_regions.tcl flow/spmv/pdn.tcl flow/spmv_lane/scan_swap.tcl flow/spmv_lane/export.tcl \
 	tools/tools.mk
 
@@ -90,12 +95,14 @@ $(TOP_BUILD)/floorplan/spmv.def: $(TOP_BUILD)/floorplan.sha
 top-floorplan: $(TOP_BUILD)/floorplan/spmv.def
 
 # PLACEMENT
+# A grade adds the files that its own placement hooks read.
+TOP_PLACE_EXTRA ?=
 # The ports are placed with the floorplan, so the stock pin placement is replaced by a copy.
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan/spmv.odb $(TOP_BUILD)/floorplan/spmv.sdc flow/spmv/scan_stitch.tcl \
 	flow/spmv/adopt_cells.tcl flow/spmv/post_place.tcl flow/spmv/report_place.tcl flow/spmv_lane/supply_check.tcl \
-	flow/spmv/config.mk
+	$(TOP_CONFIG_FILES) $(TOP_PLACE_EXTRA)
 
-$(TOP_BUILD)/place.sha: $(TOP_BUILD)/floorplan/spmv.def FORCE
+$(TOP_BUILD)/place.sha: $(TOP_BUILD)/floorplan/spmv.def $(TOP_PLACE_EXTRA) FORCE
 	@[ -f $(TOP_RESULTS)/3_place.odb ] || rm -f $@
 	@$(STAMP) $@ $(TOP_PLACE_INPUTS)
 
@@ -114,7 +121,7 @@ top-place: $(TOP_BUILD)/place/spmv.def
 # FLOORPLAN CHECK
 top-check: $(TOP_BUILD)/place/spmv.def
 	$(PYTHON) flow/scripts/check_top.py --def $< --geometry $(TOP_BUILD)/floorplan/geometry.tcl \
-		--strip flow/spmv/strip.toml --config flow/spmv/config.mk --limits signoff/spmv.limits.toml \
+		--strip flow/spmv/strip.toml --config $(TOP_CONFIG) --limits $(TOP_LIMITS) \
 		--lef $(TOP_LANE_LEF)
 
 # EQUIVALENCE
@@ -153,7 +160,7 @@ define top_corners
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    liberty="$(TOP_LIBERTY)"; [ $$corner = fast ] && liberty="$(TOP_LIBERTY_FAST)"; \
-	    REPORT_ODB=$(TOP_RESULTS)/$(2).odb REPORT_SDC=constraints/spmv_$$mode.sdc REPORT_LIBERTY="$$liberty" \
+	    REPORT_ODB=$(TOP_RESULTS)/$(2).odb REPORT_SDC=$(TOP_CONSTRAINTS)_$$mode.sdc REPORT_LIBERTY="$$liberty" \
 	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_PARASITICS=$(3) FLOW_HOME=$(FLOW_HOME) \
 	      $(TOP_BACK_RUN) flow/spmv/report_corners.tcl > $(TOP_BUILD)/$(1)/timing_$${mode}_$$corner.log 2>&1 \
 	      || { tail $(TOP_BUILD)/$(1)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -165,7 +172,7 @@ endef
 # CLOCK TREE
 # The tree for clk and pclk, then setup and hold repair at both corners in the tree step's own hook.
 TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(LANE_VIEWS)/spmv_lane_fast.lib $(LANE_VIEWS)/spmv_lane_slow.insertion \
-	flow/spmv/config.mk \
+	$(TOP_CONFIG_FILES) \
 	flow/spmv/cts_prepare.tcl flow/spmv/cts_repair.tcl flow/spmv/shift_hold.tcl flow/spmv/report_corners.tcl
 # The shift mode's hold repair aims as far above zero as the tree step's (ps).
 TOP_HOLD_MARGIN := 15
@@ -179,7 +186,7 @@ $(TOP_BUILD)/cts/spmv.def: $(TOP_BUILD)/cts.sha
 	rm -f $(TOP_RESULTS)/4_* $(TOP_BUILD)/cts/*
 	$(TOP_BACK_ORFS) do-4_1_cts
 	mkdir -p $(TOP_BUILD)/cts
-	HOLD_ODB=$(TOP_RESULTS)/4_1_cts.odb HOLD_SDC=constraints/spmv_shift.sdc HOLD_LIBERTY_SLOW="$(TOP_LIBERTY)" \
+	HOLD_ODB=$(TOP_RESULTS)/4_1_cts.odb HOLD_SDC=$(TOP_CONSTRAINTS)_shift.sdc HOLD_LIBERTY_SLOW="$(TOP_LIBERTY)" \
 		HOLD_LIBERTY_FAST="$(TOP_LIBERTY_FAST)" HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) DONT_USE_CELLS="$(LANE_DONT_USE)" \
 		FLOW_HOME=$(FLOW_HOME) $(TOP_BACK_RUN) flow/spmv/shift_hold.tcl > $(TOP_BUILD)/cts/shift_hold.log 2>&1 \
 		|| (tail $(TOP_BUILD)/cts/shift_hold.log; exit 1)
@@ -199,7 +206,7 @@ endef
 
 # ROUTING
 # Global and detailed route, then filler cells in every gap of the rows.
-TOP_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.odb flow/spmv/config.mk flow/spmv/route_layers.tcl flow/spmv/extract.tcl \
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG_FILES) flow/spmv/route_layers.tcl flow/spmv/extract.tcl \
 	flow/spmv/report_corners.tcl
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts/spmv.def FORCE
@@ -250,7 +257,7 @@ top-flat: $(TOP_BUILD)/final/spmv.gds
 	  for corner in slow fast; do \
 	    liberty="$(filter-out %/spmv_lane_slow.lib,$(TOP_LIBERTY))"; \
 	    [ $$corner = fast ] && liberty="$(filter-out %/spmv_lane_fast.lib,$(TOP_LIBERTY_FAST))"; \
-	    FLAT_LIBERTY="$$liberty $(TOP_KIT_MEMORIES)" FLAT_SDC=constraints/spmv_$$mode.sdc \
+	    FLAT_LIBERTY="$$liberty $(TOP_KIT_MEMORIES)" FLAT_SDC=$(TOP_CONSTRAINTS)_$$mode.sdc \
 	      FLAT_TOP_NETLIST=$(TOP_FLAT)/spmv.v FLAT_TOP_SPEF=$(TOP_FLAT)/spmv.spef \
 	      FLAT_LANE_NETLIST=$(LANE_VIEWS)/spmv_lane.v FLAT_LANE_SPEF=$(LANE_VIEWS)/spmv_lane_$$corner.spef \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner \
@@ -281,7 +288,7 @@ check-clock-levels: $(TOP_CLOCK_ODB) $(LANE_VIEWS)/spmv_lane.v $(LANE_VIEWS)/spm
 	for corner in slow fast; do \
 	  liberty="$(filter-out %/spmv_lane_slow.lib,$(TOP_LIBERTY))"; \
 	  [ $$corner = fast ] && liberty="$(filter-out %/spmv_lane_fast.lib,$(TOP_LIBERTY_FAST))"; \
-	  CLOCK_LIBERTY="$$liberty $(TOP_KIT_MEMORIES)" CLOCK_SDC=constraints/spmv_func.sdc \
+	  CLOCK_LIBERTY="$$liberty $(TOP_KIT_MEMORIES)" CLOCK_SDC=$(TOP_CONSTRAINTS)_func.sdc \
 	    CLOCK_TOP_NETLIST=$(TOP_CLOCK_LEVELS)/spmv.v CLOCK_TOP_SPEF=$(TOP_CLOCK_LEVELS)/spmv.spef \
 	    CLOCK_LANE_NETLIST=$(LANE_VIEWS)/spmv_lane.v CLOCK_LANE_SPEF=$(LANE_VIEWS)/spmv_lane_$$corner.spef \
 	    CLOCK_CORNER=$$corner CLOCK_OFFSET_LIMIT=$(TOP_CLOCK_OFFSET) \

@@ -6,8 +6,8 @@ VIEWS_DIR := $(BUILD)/views
 $(VIEWS_DIR)/spmv.lef: $(TOP_BUILD)/final/spmv.gds flow/spmv/views.tcl flow/scripts/handoff_sdc.tcl $(TOP_SDC) $(LANE_SDC)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	sed -e '/^source constraints\/spmv_ports.sdc/{r constraints/spmv_ports.sdc' -e 'd}' \
-		constraints/spmv_func.sdc | sed '/^set_driving_cell/d' > $(VIEWS_DIR)/spmv_views.sdc
+	sed -e '\|^source $(TOP_CONSTRAINTS)_ports.sdc|{r $(TOP_CONSTRAINTS)_ports.sdc' -e 'd}' \
+		$(TOP_CONSTRAINTS)_func.sdc | sed '/^set_driving_cell/d' > $(VIEWS_DIR)/spmv_views.sdc
 	! grep -E "set_driving_cell|^ *source +[^/ ]" $(VIEWS_DIR)/spmv_views.sdc
 	for corner in fast typical slow; do \
 	  liberty="$(TOP_LIBERTY) $(TOP_KIT_MEMORIES)"; \
@@ -29,12 +29,12 @@ $(VIEWS_DIR)/spmv.lef: $(TOP_BUILD)/final/spmv.gds flow/spmv/views.tcl flow/scri
 # tree. The hand-off SDC is written back with the register pin that the helper chose, so it reads without it.
 	for mode in func shift; do \
 	  HANDOFF_LIBERTY="$(TOP_LIBERTY) $(TOP_KIT_MEMORIES)" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(VIEWS_DIR)/spmv_slow.spef HANDOFF_CORNER=slow HANDOFF_SDC=constraints/spmv_$$mode.sdc \
+	    HANDOFF_SPEF=$(VIEWS_DIR)/spmv_slow.spef HANDOFF_CORNER=slow HANDOFF_SDC=$(TOP_CONSTRAINTS)_$$mode.sdc \
 	    HANDOFF_OUT=$(VIEWS_DIR)/spmv_$$mode.sdc $(TOP_BACK_RUN) flow/scripts/handoff_sdc.tcl \
 	    > $(VIEWS_DIR)/handoff_spmv_$$mode.log 2>&1 || { tail $(VIEWS_DIR)/handoff_spmv_$$mode.log; exit 1; }; \
 	  HANDOFF_LIBERTY="$(LANE_LIBERTY)" HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
 	    HANDOFF_SPEF=$(VIEWS_DIR)/spmv_lane/spmv_lane_slow.spef HANDOFF_CORNER=slow \
-	    HANDOFF_SDC=constraints/spmv_lane_$$mode.sdc HANDOFF_OUT=$(VIEWS_DIR)/spmv_lane/spmv_lane_$$mode.sdc \
+	    HANDOFF_SDC=$(LANE_CONSTRAINTS)_$$mode.sdc HANDOFF_OUT=$(VIEWS_DIR)/spmv_lane/spmv_lane_$$mode.sdc \
 	    $(LAYOUT_RUN) flow/scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_spmv_lane_$$mode.log 2>&1 \
 	    || { tail $(VIEWS_DIR)/handoff_spmv_lane_$$mode.log; exit 1; }; \
 	done
