@@ -244,3 +244,88 @@ figures are from ``make check-clock-levels`` on the final layouts of commit f9ff
 
 In the strip the lane's tree takes up to 4.6 ps longer at SS than its view gives, and 2.5 ps at FF. The offset
 check measures the lanes' registers directly, so that difference is already inside its figures.
+
+900 MHz grade
+-------------
+
+The grade keeps the strip's floorplan, so the flight between L0 and the hub is as long as at 1,250 ps, and only
+the lane's side of each registered port can give up the 139 ps by which the period shrinks. We derived the
+grade's budgets before its first layout, from two measured figures on each bus: the flat slack of the 800 MHz
+grade at the worst position (the table above), and the inside delay of release 1.2's routed lane, which is the
+430 ps inside budget less the lane's own port slack at SS (``make grade-budget-basis``, with the 1,250 ps
+constraints on the 1.2 lane's netlist and SPEF).
+
+A flat path is the sum of its inside and outside parts, so its outside part is at most the flat path's length
+(1,210 ps less the flat slack) less the shortest inside delay on its bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - inside delay, 1.2 lane (ps)
+     - flat slack at 1,250 ps (ps)
+     - outside part, at most (ps)
+     - flat slack expected at 1,111 ps (ps)
+   * - ``gq_rsp`` in, ``gq_req`` out
+     - 112.0 and 160.2
+     - 337.7
+     - 760.3
+     - 198.7
+   * - ``bs_req`` in, ``bs_rsp`` out
+     - 113.6 and 149.4
+     - 727.9
+     - 368.5
+     - 588.9
+   * - ``rb_cmd`` in, ``rb_data`` out
+     - 118.8 and 211.6
+     - 378.8
+     - 712.4
+     - 239.8
+   * - ``bc_h`` in
+     - 122.7
+     - 615.6
+     - 471.7
+     - 476.6
+
+The outside of ``gq_`` reaches 760 ps at L7, so the outside budget stays at 780 ps and the inside budget falls to
+1,111 - 40 - 780 = 291 ps. That still covers the longest inside delay, 211.6 ps on ``rb_data``, by 79 ps. Moving
+budget from the outside to the inside would leave the ``gq_`` flight short at L7, and the lane does not need it.
+
+The feedthroughs are combinational, and each crossing keeps its 120 ps share of the flight. In release 1.2's lane
+they took 67.6 to 96.4 ps, the longest being ``bc_h`` to ``bc_f``. The output delay of ``bc_f`` follows the period:
+1,111 - 40 - 780 - 120 = 171 ps. The reset and ``lane_id`` are bounded at one period, 1,111 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - min (ps)
+     - max (ps)
+   * - ``gq_rsp``, ``bs_req``, ``rb_cmd``, ``bc_h``, ``scan_in``
+     - input delay
+     - 25
+     - 780
+   * - ``gq_req``, ``bs_rsp``, ``rb_data``, ``scan_out``
+     - output delay
+     - 0
+     - 780
+   * - ``bc_f``
+     - output delay
+     - 0
+     - 171
+   * - ``ftu_f`` to ``ftu_h``, ``xu_f`` to ``xu_h``, ``ftd_h`` to ``ftd_f``, ``xd_h`` to ``xd_f``
+     - maximum delay
+     -
+     - 120
+   * - ``rst_n``, ``lane_id``
+     - maximum delay, no hold check
+     -
+     - 1,111
+
+The strip's own ports keep the chip's absolute delays (load stream 560 ps, result stream and check status 500 ps,
+APB 4 ns), so their inside share shrinks by the full 139 ps. Its crossings between ``pclk`` and ``clk`` and its
+reset inputs, including the lanes' ``rst_n`` pins, are bounded at 1,111 ps.
+
+In the grade's first placement, with these budgets, the ports' worst end was ``bc_f`` at +31.2 ps, behind the
+multiplier's first stage in ``u_mac`` at +23.7 ps (run record grade_01).

@@ -7,7 +7,7 @@ GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_RTL_PATCHES := $(sort $(wildcard eco/release_2_0/rtl/*.patch))
 GRADE_TB_PATCHES := $(sort $(wildcard eco/release_2_0/tb/*.patch))
 
-.PHONY: grade-sources
+.PHONY: grade-sources grade-budget-basis
 
 # PATCHED SOURCES
 $(GRADE_SRC)/sources.sha: FORCE
@@ -67,3 +67,16 @@ $(BUILD)/spmv/spares/plan.tcl: $(BUILD)/spmv/floorplan/spmv.def flow/scripts/spa
 	$(GRADE_SPARE_PLAN_RUN) --def $< --dense $(words $(SPARE_STRIP_DENSE)) --tcl $@.tmp --summary $(@D)/plan.json
 	mv $@.tmp $@
 endif
+
+# BUDGET BASIS
+# The port slack of release 1.2's routed lane at SS with the 1,250 ps constraints, by bus, from which the Budgets
+# document derives the grade's port budgets.
+GRADE_BUDGET_BASIS = $(GRADE_BUILD)/budget_basis.log
+
+grade-budget-basis:
+	@mkdir -p $(GRADE_BUILD)
+	PORTS_LIBERTY="$(LANE_LIBERTY)" PORTS_TECH_LEF=$(LANE_TECH_LEF) PORTS_CELL_LEFS="$(LANE_CELL_LEFS)" \
+		PORTS_NETLIST=$(BUILD)/eco2/lane/views/spmv_lane.v PORTS_SPEF=$(BUILD)/eco2/lane/views/spmv_lane_slow.spef \
+		PORTS_SDC=constraints/spmv_lane_func.sdc $(LAYOUT_RUN) flow/spmv_lane/report_ports.tcl \
+		> $(GRADE_BUDGET_BASIS) 2>&1 || (tail $(GRADE_BUDGET_BASIS); exit 1)
+	grep "^PORTS" $(GRADE_BUDGET_BASIS)
