@@ -53,6 +53,7 @@ GRADE_SPARE_PLAN_RUN = $(PYTHON) flow/scripts/spare_plan.py --lef $(SPARE_KIT_LE
 ifeq ($(GRADE_FLOW),1)
 LANE_PLACE_EXTRA = $(LANE_BUILD)/spares/plan.tcl flow/scripts/spare_groups.tcl flow/spmv_lane_900/post_global_place.tcl
 TOP_PLACE_EXTRA = $(TOP_BUILD)/spares/plan.tcl flow/scripts/spare_groups.tcl flow/spmv_900/post_global_place.tcl
+TOP_ROUTE_EXTRA = flow/scripts/route_hold.tcl
 
 # The level's own makefiles come later, so the rules name their folders from BUILD.
 $(BUILD)/spmv_lane/spares/plan.tcl: $(BUILD)/spmv_lane/orfs/results/asap7/spmv_lane/base/2_floorplan.odb \

@@ -206,8 +206,10 @@ endef
 
 # ROUTING
 # Global and detailed route, then filler cells in every gap of the rows.
+# A grade adds the files that its own routing hooks read.
+TOP_ROUTE_EXTRA ?=
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG_FILES) flow/spmv/route_layers.tcl flow/spmv/extract.tcl \
-	flow/spmv/report_corners.tcl
+	flow/spmv/report_corners.tcl $(TOP_ROUTE_EXTRA)
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts/spmv.def FORCE
 	@[ -f $(TOP_RESULTS)/5_route.odb ] || rm -f $@

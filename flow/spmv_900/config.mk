@@ -21,3 +21,10 @@ export SPARE_CHANNEL_WIDTH = 20.0
 export SPARE_TAP_CLEARANCE = 0.3
 export SPARE_WINDOW = 6.0
 export SPARE_CLOCK = clk
+
+# DETAILED ROUTE
+# Ends that lose their hold on the routed wires are repaired after detailed routing (ps).
+export POST_DETAIL_ROUTE_TCL = $(SPMV_ROOT)/flow/scripts/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 8
+export ROUTE_HOLD_LAYERS = $(SPMV_ROOT)/flow/spmv/route_layers.tcl
+export ROUTE_HOLD_SDC = $(SPMV_ROOT)/constraints/spmv_900_func.sdc
