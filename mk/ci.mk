@@ -1,7 +1,7 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
 CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks \
-  ci-early-lane ci-early-spmv
+  ci-early-lane ci-early-spmv ci-lane-flow-900 ci-early-lane-900 ci-early-spmv-900
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
 
@@ -70,3 +70,19 @@ ci-early-spmv:
 	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/spmv.toml --early $(BUILD)/spmv/synth/spmv.v -j $(CI_THREADS) --out $(BUILD)/signoff/ci_spmv_early
+
+# 900 MHZ GRADE
+# The grade's lane flow through global placement with its checks and equivalence proof, in the grade's build folder.
+ci-lane-flow-900:
+	$(MAKE) --no-print-directory grade-lane-ci
+
+ci-early-lane-900: ci-lane-flow-900
+	signoff run signoff/spmv_lane_900.toml --early $(BUILD)/grade_900/spmv_lane/place/spmv_lane.def -j $(CI_THREADS) \
+		--out $(BUILD)/signoff/ci_lane_900_early
+
+# The grade strip's synthesis reads the grade lane's timing view, so the grade lane is taken to its views first.
+ci-early-spmv-900:
+	$(MAKE) --no-print-directory grade-lane-views
+	$(MAKE) --no-print-directory grade-top-synth
+	signoff run signoff/spmv_900.toml --early $(BUILD)/grade_900/spmv/synth/spmv.v -j $(CI_THREADS) \
+		--out $(BUILD)/signoff/ci_spmv_900_early

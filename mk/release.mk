@@ -44,3 +44,22 @@ check-release-1-3:
 release-1-3-hashes:
 	$(PYTHON) flow/scripts/layout_digest.py --build $(BUILD) --write $(RELEASE_1_3_HASHES) \
 		--level spmv_eco3 $(RELEASE_1_3_STRIP)
+
+# Release 2.0, the 900 MHz grade of both levels, from the grade's build folder. release-2-0-hashes writes the table
+# once, after the recorded sign-off runs.
+RELEASE_2_0_HASHES = runs/release_2_0_hashes.csv
+RELEASE_2_0_LANE := grade_900/spmv_lane/final/spmv_lane.def grade_900/spmv_lane/final/spmv_lane.v \
+	grade_900/spmv_lane/final/spmv_lane.gds \
+	$(addprefix grade_900/views/spmv_lane/spmv_lane,.gds .lef .v _slow.lib _typical.lib _fast.lib _slow.spef \
+	_typical.spef _fast.spef _func.sdc _shift.sdc)
+RELEASE_2_0_STRIP := grade_900/spmv/final/spmv.def grade_900/spmv/final/spmv.v grade_900/spmv/final/spmv.gds \
+	$(addprefix grade_900/views/spmv,.gds .lef .v _slow.lib _typical.lib _fast.lib _slow.spef _typical.spef \
+	_fast.spef _func.sdc _shift.sdc)
+
+.PHONY: check-release-2-0 release-2-0-hashes
+check-release-2-0:
+	$(PYTHON) flow/scripts/layout_digest.py --check $(RELEASE_2_0_HASHES) --build $(BUILD)
+
+release-2-0-hashes:
+	$(PYTHON) flow/scripts/layout_digest.py --build $(BUILD) --write $(RELEASE_2_0_HASHES) \
+		--level spmv_lane_900 $(RELEASE_2_0_LANE) --level spmv_900 $(RELEASE_2_0_STRIP)

@@ -78,10 +78,12 @@ define top_export
 endef
 
 # FLOORPLAN
+# A grade adds the files that its own floorplan hooks read.
+TOP_FLOORPLAN_EXTRA ?=
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/spmv.v $(TOP_BUILD)/floorplan/geometry.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB) \
 	$(TOP_SDC) $(TOP_CONFIG_FILES) flow/spmv/strip.tcl flow/spmv/place_lanes.tcl flow/spmv/place_ports.tcl \
 	flow/spmv/channels.tcl flow/spmv/place_regions.tcl flow/spmv/pdn.tcl flow/spmv_lane/scan_swap.tcl flow/spmv_lane/export.tcl \
-	tools/tools.mk
+	tools/tools.mk $(TOP_FLOORPLAN_EXTRA)
 
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/spmv.v $(TOP_BUILD)/floorplan/geometry.tcl FORCE
 	@$(STAMP) $@ $(TOP_FLOORPLAN_INPUTS) --value "$(LANE_DONT_USE)"
@@ -206,10 +208,8 @@ endef
 
 # ROUTING
 # Global and detailed route, then filler cells in every gap of the rows.
-# A grade adds the files that its own routing hooks read.
-TOP_ROUTE_EXTRA ?=
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG_FILES) flow/spmv/route_layers.tcl flow/spmv/extract.tcl \
-	flow/spmv/report_corners.tcl $(TOP_ROUTE_EXTRA)
+	flow/spmv/report_corners.tcl
 
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts/spmv.def FORCE
 	@[ -f $(TOP_RESULTS)/5_route.odb ] || rm -f $@

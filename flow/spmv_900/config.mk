@@ -5,6 +5,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../spmv/config.mk
 export SDC_FILE = $(SPMV_ROOT)/constraints/spmv_900_func.sdc
 export SPMV_FLOW_SDC = $(SPMV_ROOT)/constraints/spmv_900_func.sdc
 
+# FLOORPLAN
+# Every signal port takes release 1.0's place from a pin map written from its final DEF.
+export MACRO_PLACEMENT_TCL = $(SPMV_ROOT)/flow/spmv_900/strip.tcl
+export SPMV_PORT_TABLE = $(SPMV_ROOT)/flow/spmv_900/ports.tcl
+
 # PLACEMENT
 # Spare groups join the strip after its chains are stitched, each in the fence where it stands. Settings are
 # release 1.2's (Floorplan of the strip, Spare cells).
@@ -21,10 +26,3 @@ export SPARE_CHANNEL_WIDTH = 20.0
 export SPARE_TAP_CLEARANCE = 0.3
 export SPARE_WINDOW = 6.0
 export SPARE_CLOCK = clk
-
-# DETAILED ROUTE
-# Ends that lose their hold on the routed wires are repaired after detailed routing (ps).
-export POST_DETAIL_ROUTE_TCL = $(SPMV_ROOT)/flow/scripts/route_hold.tcl
-export ROUTE_HOLD_MARGIN = 8
-export ROUTE_HOLD_LAYERS = $(SPMV_ROOT)/flow/spmv/route_layers.tcl
-export ROUTE_HOLD_SDC = $(SPMV_ROOT)/constraints/spmv_900_func.sdc
