@@ -1,6 +1,6 @@
 # CI: each step records its verdict, and the run ends with one summary line.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks \
+CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-900 ci-function-lane ci-lock-eco2 ci-lane-flow ci-checks \
   ci-early-lane ci-early-spmv
 CI_RESULTS = $(BUILD)/ci/results
 CI_THREADS ?= 8
