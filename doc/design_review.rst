@@ -681,3 +681,46 @@ leaves about 80 ps. The fix's own sign-off measures it again.
 Release 1.3 made the fix as planned (run record release_1_3). ``flow/scripts/metal_fix.tcl`` found the same
 cells and nets by query, the ``ENA`` wire routed, and the fallback on ``spare_h26_tie_low`` was not needed. The
 enable's hold slack at FF is 82.7 ps and its setup slack at SS 960.3 ps (``make fix-timing``).
+
+Release 2.0 change
+------------------
+
+Release 2.0 is the 900 MHz grade of both levels (``clk`` at 1.111 ns) with release 1.3's RTL and testbench.
+Findings 55 to 57 were raised against the grade's testbench, its sign-off configurations and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - The testbench fails ``+test=iterate`` at 1.111 ns on release 1.3's sources and passes at 1.25 ns. Release
+       1.1's end-of-check sweep moves the x load by one ``clk`` cycle per point and the read by eight cycles per
+       group of eight points, which reads every ``clk`` cycle against ``pclk`` only at exactly eight ``clk``
+       cycles per ``pclk`` cycle. At 9.0009 one offset is never read, and the reads do not bracket the change
+       of STATUS.CHK_DONE. Taking the ratio rounded up alone still leaves offsets unread, since the phase of
+       the two clocks drifts from point to point, and passes at only 3 of 49 ``pclk`` phases.
+     - high
+     - One bench patch of the grade's own, applied after the locked ones in the grade's copy. The sweep takes
+       two ``pclk`` cycles of points at the ratio rounded up. Each point picks the load's delay and the read's
+       lead from the last edges of both clocks, and the offset is counted at the ``pclk`` edge that first
+       samples the access. No check is removed and no bound changes.
+     - the failure and the sweep's offsets in run record release_2_0_bench; ``+test=iterate`` at 1.25 and
+       1.111 ns in both simulators; mutants of ``spmv_900``; ``make check-grade-faults``
+   * - 56
+     - An old-enable fault in the lane's configuration could never fail, because the lane holds no APB block,
+       so the patch would change nothing that the lane's bench reads.
+     - low
+     - The planted faults are in ``spmv_900`` alone, and ``spmv_lane_900`` has none.
+     - the ``[[fault]]`` items of ``spmv_900``; ``make check-grade-faults``
+   * - 57
+     - CI checked neither the grade's testbench nor the grade strip's constraints, so a change that broke the
+       grade alone would land unseen.
+     - medium
+     - A CI step runs the lock, design and bench checks of both grade levels, with mutants and coverage on the
+       strip. The early sign-off of both grade levels joins CI with the grade's layout flow.
+     - ``ci-function-900``
