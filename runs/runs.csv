@@ -29,3 +29,4 @@ signoff_make_5,both,make signoff from a clean checkout (bench additions; leaf ho
 release_1_3,spmv_eco3,metal-only fix of finding 27 on release 1.2's strip; whole sign-off --record,61.0,0,10.2,0,0,,c6546d1,2026-12-22
 signoff_make_6,both,make signoff from a clean checkout (release 1.3; leaf hold bound open),27.5,0,8.3,0,0,,d464822,2026-12-23
 release_1_3_release,both,sign-off --release of spmv_lane_eco2 and spmv_eco3 (clean checkout),61.0,0,10.2,0,0,,d464822,2026-12-23
+release_2_0_bench,both,grade bench at 1.25 and 1.111 ns with the end-of-check sweep patch; lock design bench mutants coverage (design fails: grade flow and SDC not written),not run,not run,not run,not run,not run,,3920010,2026-12-23
