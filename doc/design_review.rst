@@ -686,7 +686,8 @@ Release 2.0 change
 ------------------
 
 Release 2.0 is the 900 MHz grade of both levels (``clk`` at 1.111 ns) with release 1.3's RTL and testbench.
-Findings 55 to 57 were raised against the grade's testbench, its sign-off configurations and CI.
+Findings 55 to 57 were raised against the grade's testbench, its sign-off configurations and CI, and 58 to 60
+against its implementation plan.
 
 .. list-table::
    :header-rows: 1
@@ -722,5 +723,32 @@ Findings 55 to 57 were raised against the grade's testbench, its sign-off config
        grade alone would land unseen.
      - medium
      - A CI step runs the lock, design and bench checks of both grade levels, with mutants and coverage on the
-       strip. The early sign-off of both grade levels joins CI with the grade's layout flow.
-     - ``ci-function-900``
+       strip. The early sign-off of both grade levels joins CI with the grade's layout flow. A 1.25 ns bound left
+       in the strip's constraints would fail the ``sdc`` check of ``--early``, which holds each bound to the
+       locked 1.111 ns.
+     - ``ci-function-900``, ``ci-lane-flow-900``, ``ci-early-lane-900``, ``ci-early-spmv-900``
+   * - 58
+     - The locked cases hold exact cycle figures (the round trip of 8 cycles, each lane's gather latency and
+       outstanding count in the MONITOR words) and results from two partial sums, bit for bit. An RTL change
+       for speed that kept only the goals would fail them, and the row accumulator's loop cannot take another
+       stage without a third partial sum, which changes the rounding of y.
+     - high
+     - No RTL change unless a placed report at 1.111 ns shows a path that the implementation cannot close, and
+       then one that the locked cases cannot see. The trial closed every path, the accumulator's loop by name
+       (+28.7 ps after the tree, +63.3 ps routed), so the grade has no RTL patch.
+     - run record grade_01 (the trial's paths by unit); the locked cases in every bench run of ``spmv_900``
+   * - 59
+     - Kept at 1.25 ns figures, the lane's port budgets leave the broadcast crossing 1,111 - 40 - 780 - 310 =
+       -19 ps, so a trial would rank budget artefacts as its worst paths.
+     - medium
+     - The budgets are derived at 1.111 ns before the trial, from the 800 MHz flat slack and the 1.2 lane's
+       inside delay by bus (:doc:`budgets`, 900 MHz grade). The outside stays at 780 ps, ``bc_f`` takes 171 ps,
+       and the bounds take one period.
+     - run record grade_01 (the ports at +31.2 ps at placement, behind ``u_mac``); ``make grade-budget-basis``
+   * - 60
+     - The unchanged outline leaves about 81 um2 for closure inside the band's 53%, since release 1.2's lane
+       already holds 2,212 um2 of the 2,293 that it allows.
+     - medium
+     - Closure by the flow's repair, with SLVT swaps before upsizing, and utilization recorded after hold
+       repair. The trial used 2,215 um2 (52.3%), the routed lane 2,240 um2 (52.5%) at 13.9% SLVT.
+     - run record grade_01; ``make grade-check-targets``

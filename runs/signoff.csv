@@ -79,6 +79,22 @@ spmv_lane,setup_slack_ns,0.038526
 spmv_lane,synth_cells,11393
 spmv_lane,timed_endpoints,12526
 spmv_lane,wire_length_um,170807
+spmv_lane_900,bench_block_cycles,1763
+spmv_lane_900,bench_round_trip_cycles,8
+spmv_lane_900,bench_xload_cycles,512
+spmv_lane_900,cell_area_um2,2176.84
+spmv_lane_900,core_area_um2,11613.4
+spmv_lane_900,die_area_um2,11850.7
+spmv_lane_900,excepted_endpoints,2188
+spmv_lane_900,exceptions,10
+spmv_lane_900,hold_slack_ns,0.008885
+spmv_lane_900,max_delays_ns,1.231
+spmv_lane_900,period_ns,1.111
+spmv_lane_900,power_mw,29.5482
+spmv_lane_900,setup_slack_ns,0.037521
+spmv_lane_900,synth_cells,11671
+spmv_lane_900,timed_endpoints,12526
+spmv_lane_900,wire_length_um,176335
 spmv_lane_eco2,bench_block_cycles,1763
 spmv_lane_eco2,bench_round_trip_cycles,8
 spmv_lane_eco2,bench_xload_cycles,512
