@@ -611,6 +611,70 @@ release 1.2's.
 
 The scan chains and the test program are those of release 1.2.
 
+Release 2.0, the 900 MHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of release 1.3, not a change to it. Both levels were laid out again from
+synthesis with ``clk`` at 1.111 ns, on release 1.0's floorplan, with release 1.3's RTL and testbench. The strip
+has release 1.3's outline, pins and pin order, and the lane release 1.2's, which each level's sign-off holds in its
+``[frozen]`` table. Both abstracts equal release 1.0's byte for byte, so a chip swaps the views of the grade in
+without touching its floorplan or the 16-strip stack. The 800 MHz releases stay as they are.
+
+The chip takes every other view of both levels again, from ``make grade-views`` (``build/grade_900/views``, the
+lane's in ``spmv_lane/``). Their names are those of the 800 MHz views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - take again for 2.0
+   * - ``spmv.gds``, ``spmv.v``, ``spmv_<corner>.spef``, ``spmv_<corner>.lib``
+     - yes, a new layout
+   * - ``spmv_func.sdc``, ``spmv_shift.sdc``
+     - yes, ``clk`` at 1.111 ns and every bound between the clocks and on the resets at 1.111 ns
+   * - the lane's GDS, netlist, SPEF, Liberty and SDC
+     - yes, a new layout
+   * - ``spmv.lef``, ``spmv_lane.lef``
+     - no, each equals release 1.0's byte for byte
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+The chip must bring ``clk`` at 900 MHz (1.111 ns, 40 ps of setup and 8 ps of hold uncertainty), with ``pclk`` at
+100 MHz as before. The port budgets at the strip's edges keep the chip's absolute figures (load stream 560 ps,
+result stream and check status 500 ps, APB 4 ns), so the strip's own share of each port path is 139 ps shorter
+than at 800 MHz. The hand-off SDC gives the mean arrival of ``clk`` at the strip's registers at SS as 578.0 ps,
+and of ``pclk`` as 575.7 ps. The lane's mean insertion at SS is 138.1 ps, as in release 1.0.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The chains are stitched by location in the grade's own layout, so their lengths are new. Chains 2 and 3 have a true
+output (``make grade-check-scan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - output
+   * - 0
+     - 6,567
+     - inverted
+   * - 1
+     - 6,577
+     - inverted
+   * - 2
+     - 6,576
+     - true
+   * - 3
+     - 6,578
+     - true
+
+The spare groups are placed with the logic, before the clock tree, as release 1.2's mix under release 1.2's names:
+12 groups in the lane (180 cells) and 23 in the strip (345 cells). Each spare flop hangs on the tree as any flop
+does, and none is on a chain.
+
 Software sequence
 -----------------
 
