@@ -143,3 +143,27 @@ grade-checks:
 .PHONY: grade-port-table
 grade-port-table:
 	$(PYTHON) flow/scripts/port_table.py $(BUILD)/spmv/final/spmv.def --out flow/spmv_900/ports.tcl
+
+# PICTURES
+# doc/images/grade_strip.png and doc/images/grade_lane.png, the grade's final layouts drawn by
+# flow/scripts/picture.py as for release 1.0, and committed with it.
+GRADE_PICTURE_DIR = $(GRADE_BUILD)/pictures
+GRADE_PICTURE_DEFS = $(GRADE_BUILD)/spmv/final/spmv.def $(GRADE_BUILD)/spmv_lane/final/spmv_lane.def
+GRADE_LANE_LEF = $(GRADE_BUILD)/spmv_lane/views/spmv_lane.lef
+
+.PHONY: grade-picture
+grade-picture: doc/images/grade_strip.png doc/images/grade_lane.png
+
+$(GRADE_PICTURE_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GRADE_PICTURE_DEFS) $(GRADE_LANE_LEF) $(PICTURE_LEFS) flow/scripts/picture.py \
+		--value "$(PICTURE_WIDTHS)"
+
+doc/images/grade_strip.png doc/images/grade_lane.png &: $(GRADE_PICTURE_DIR)/inputs.sha
+	$(PICTURE_PYTHON) flow/scripts/picture.py $(addprefix --lef ,$(PICTURE_LEFS)) --lane-lef $(GRADE_LANE_LEF) \
+		--top-def $(word 1,$(GRADE_PICTURE_DEFS)) --lane-def $(word 2,$(GRADE_PICTURE_DEFS)) $(PICTURE_WIDTHS) \
+		--top-png $(GRADE_PICTURE_DIR)/strip.png --lane-png $(GRADE_PICTURE_DIR)/lane.png \
+		> $(GRADE_PICTURE_DIR)/picture.log 2>&1 || (tail $(GRADE_PICTURE_DIR)/picture.log; exit 1)
+	grep "^picture:" $(GRADE_PICTURE_DIR)/picture.log
+	convert $(GRADE_PICTURE_DIR)/strip.png -colors 64 -strip doc/images/grade_strip.png
+	convert $(GRADE_PICTURE_DIR)/lane.png -colors 64 -strip doc/images/grade_lane.png
