@@ -365,3 +365,51 @@ The lane's own checks are release 1.2's targets, since the lane does not change.
 fix's own nets are not allowed. ``gds_changes.py`` fails on a shape added to the lane's cell.
 ``check-old-response-enable`` fails when the patch changes only a comment (the bench passes), on a fault that
 prints BENCH FAIL, and on the old enable together with another fault.
+
+Release 2.0, the 900 MHz grade
+------------------------------
+
+The grade is a new layout of both levels, so every check that release 1.3 passed runs again on the grade's final
+layouts, its patched sources and its testbench at 1.111 ns. Each is a target of ``mk/grade_900.mk`` or
+``mk/grade_900_bench.mk``, runs the level's own target in the grade's build folder (``build/grade_900``), and
+``make grade-checks`` runs them all. The results below are from commit 4eed40e's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+   * - ``grade-check-scan``
+     - both levels' final netlists
+     - 4 passed at each level. Lane chains of 602 and 603 flops, strip chains of 6,567 to 6,578, 35 unused spare
+       flops exempted
+   * - ``grade-check-scan-faults``
+     - the bad copies of both levels' final netlists
+     - each bad copy fails on exactly its expected line
+   * - ``grade-check-xprop``
+     - the grade's RTL top
+     - 6 passed, 0 failed
+   * - ``grade-check-targets``
+     - the lane's stages and the strip's final DEF
+     - lane 52.5% after routing (band 51% to 53%), SLVT 13.9%; strip SLVT 3.8% of its own cells and 11.8%
+       overall, widest plain channel 2.160 um
+   * - ``grade-check-flat``
+     - both levels' routed netlists and parasitics, both modes, SS and FF, at 1.111 ns
+     - every session passes: setup +23.7 ps at SS, hold +3.0 ps at SS and +9.2 ps at FF
+   * - ``grade-check-clock-levels``
+     - the final strip with the grade lane's netlist and SPEF, functional mode
+     - lanes within -0.7 to +9.9 ps of the top's 6,832 registers at SS, +3.2 to +8.7 ps at FF
+   * - ``grade-check-flat-sim``
+     - both levels' final netlists, the grade's testbench at 1.111 ns, with ``core_reset``
+     - round trip 8 cycles, the workload matches the reference model, the reset sweep passes
+   * - ``grade-views``
+     - both levels' views from the final databases, read back
+     - every view reads back. Both LEFs equal release 1.0's byte for byte
+   * - ``check-grade-faults``
+     - the grade's sources with each of the six planted faults, the grade's testbench at 1.111 ns
+     - each fault fails the bench with its expected message
+
+Release 1.2's leaf hold bound is not run on the grade. It measures the hold lost on the leaves to which an ECO
+added a spare flop, against the layout before the ECO, and the grade's spare flops are placed and clocked with the
+logic, so there is no such layout to compare with.

@@ -177,6 +177,7 @@ check-grade-fault-failed_late`` passed again with it (21 s). The target was seen
     FAIL failed_late: the bench passes with the fault
 
 The ``[[fault]]`` items of ``spmv_900`` were not run, since sign-off's faults check needs the grade's layout.
+They run in the strip's whole sign-off (run record release_2_0).
 
 CI
 --
@@ -186,6 +187,9 @@ above, the strip even when the lane fails. With 4 threads it took 358 s and fail
 alone (bench 15 of 15 and 16 of 16, coverage, and mutants in 336 s). It will fail in CI until the grade's flow
 settings and functional constraints exist. CI took 599 s before this step, so with it CI stays inside 20
 minutes, though the whole CI was not run again here.
+
+Once the grade's flow settings and constraints were committed (ab187a7), the design check passed: 14 of 14 in the
+whole run of ``spmv_lane_900`` (run record release_2_0).
 
 Not run
 -------
