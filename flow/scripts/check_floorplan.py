@@ -66,13 +66,37 @@ def read_def(path):
     return design
 
 
+INCLUDE = re.compile(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$")
+
+
 def read_config(path):
+    """The settings of a config.mk, with those of a file that it includes from its own folder read in place."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        include = INCLUDE.match(line)
+        if include:
+            settings.update(read_config(Path(path).parent / include[1]))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
             settings[match[1]] = match[2].strip()
     return settings
+
+
+def unused_spares(design):
+    """Spare flops that a chain leaves out: every input on their group's tie-low net and the output open."""
+    spares = set()
+    for name, component in design["components"].items():
+        match = re.fullmatch(r"spare_([A-Za-z0-9]+)_flop", name)
+        if not match or not SCAN_FLOPS.match(component["master"]):
+            continue
+        tie = f"spare_{match[1]}_tie_low"
+        pins = {pin: net for net, terms in design["nets"].items() for inst, pin in terms if inst == name}
+        inputs_tied = all(pins.get(pin) == tie for pin in ("D", "SI", "SE"))
+        output_open = pins.get("QN") is None or design["nets"].get(pins["QN"], []) == [(name, "QN")]
+        if inputs_tied and output_open:
+            spares.add(name)
+    return spares
 
 
 # CHECKS
@@ -254,7 +278,8 @@ def check_chains(report, design, count, never_last):
         lengths.append(len(members))
         if members and any(re.search(pattern, members[-1]) for pattern in never_last):
             faults.append(f"chain {chain} ends on {members[-1]}, a synchronizer's first stage")
-    missing = scan - seen
+    spares = unused_spares(design)
+    missing = scan - seen - spares
     if missing:
         faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
@@ -263,7 +288,8 @@ def check_chains(report, design, count, never_last):
     if strays:
         faults.append(f"{len(strays)} flops other than the reset synchronizer's are not scan flops, such as {strays[0]}")
     report.check("scan chains", not faults, "; ".join(faults) or
-                 f"{count} chains of {lengths} flops, {len(plain)} synchronizer flops left out")
+                 f"{count} chains of {lengths} flops, {len(plain)} synchronizer flops and {len(spares)} unused spare "
+                 f"flops left out")
 
 
 def check_scan_enable(report, design, limit):
@@ -273,7 +299,7 @@ def check_scan_enable(report, design, limit):
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             pin_net[(inst, pin)] = net
-    wanted = {name for name, master in masters.items() if re.match(r"(SDFH|ICG)", master)}
+    wanted = {name for name, master in masters.items() if re.match(r"(SDFH|ICG)", master)} - unused_spares(design)
     reached, cells, widest, depth = set(), 0, 0, 0
     frontier = [(design["pins"]["scan_en"]["net"], None, 0, 0)]
     faults = []
