@@ -15,6 +15,22 @@ spmv,setup_slack_ns,0.059513
 spmv,synth_cells,18779
 spmv,timed_endpoints,31816
 spmv,wire_length_um,317836
+spmv_900,bench_block_cycles,1763
+spmv_900,bench_round_trip_cycles,8
+spmv_900,bench_xload_cycles,512
+spmv_900,cell_area_um2,5000.15
+spmv_900,core_area_um2,112674
+spmv_900,die_area_um2,112674
+spmv_900,excepted_endpoints,654
+spmv_900,exceptions,9
+spmv_900,hold_slack_ns,0.009712
+spmv_900,max_delays_ns,1.111
+spmv_900,period_ns,1.111
+spmv_900,power_mw,242.196
+spmv_900,setup_slack_ns,0.031616
+spmv_900,synth_cells,19064
+spmv_900,timed_endpoints,31948
+spmv_900,wire_length_um,314584
 spmv_eco1,bench_block_cycles,1763
 spmv_eco1,bench_round_trip_cycles,8
 spmv_eco1,bench_xload_cycles,512
