@@ -79,4 +79,21 @@ Digests
 ``make release-2-0-hashes`` wrote the digests of both levels' final DEF, netlist and GDS and hand-off views
 (28 files) to runs/release_2_0_hashes.csv, and ``make check-release-2-0`` matched them on the same build.
 
+CI on the grade
+~~~~~~~~~~~~~~~
+
+A clean clone of 21db77a ran ``.ci/run`` in 18 minutes beside the strip's sign-off run: 12 steps passed and the
+grade lane's flow (``ci-lane-flow-900``) failed, and with it its early sign-off. The floorplan check read
+``MAX_ROUTING_LAYER`` from the grade's configuration, which takes it from the lane's by ``include``, and counted
+the unused spare flops as flops off the chains. Commit ffb5b72 reads the included file and leaves unused spares
+out, and both steps then passed on the clone. The whole CI is run again on the release's commit.
+
+To see that CI's early sign-off of the grade strip catches an 800 MHz bound, a copy of the strip's constraints
+with ``set_max_delay 1250`` on the resets ran ``--early`` on the grade's synthesized netlist (outside the
+project's files, in build/probe)::
+
+    FAIL  sdc          21 of 23 items passed
+            fail limits/func: set_max_delay: 1.25 (at most 1.111)
+            fail limits/shift: set_max_delay: 1.25 (at most 1.111)
+
 Not run in these records: the clean-checkout ``make signoff`` and the ``--release`` runs, which follow below.
