@@ -24,6 +24,10 @@ and are asynchronous to each other in functional mode.
      - 10 ns
      - hub only (209), the APB registers and their half of the command crossing
 
+The 900 MHz grade (release 2.0) runs ``clk`` at 1.111 ns in ``func``. Its bounds between the clocks and on the
+resets take that period too, and everything else in this document holds for it, with the grade's own figures in
+its run records (grade_01, grade_02, release_2_0).
+
 Register counts are those of the top's synthesis. In ``shift`` mode both clocks come from one tester clock at
 10 ns and ``scan_en`` is high, so the chains' steps between the two domains are timed like other paths. Both modes take 40 ps of setup and 8 ps of hold uncertainty, and 5% early
 and late derates on every cell and net. The kit memories inside the lanes have a typical view only, so they
