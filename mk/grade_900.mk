@@ -147,7 +147,7 @@ grade-port-table:
 # PICTURES
 # doc/images/grade_strip.png and doc/images/grade_lane.png, the grade's final layouts drawn by
 # flow/scripts/picture.py as for release 1.0, and committed with it.
-GRADE_PICTURE_DIR = $(GRADE_BUILD)/pictures
+GRADE_PICTURE_DIR = $(GRADE_BUILD)/grade_pictures
 GRADE_PICTURE_DEFS = $(GRADE_BUILD)/spmv/final/spmv.def $(GRADE_BUILD)/spmv_lane/final/spmv_lane.def
 GRADE_LANE_LEF = $(GRADE_BUILD)/spmv_lane/views/spmv_lane.lef
 
