@@ -96,4 +96,22 @@ project's files, in build/probe)::
             fail limits/func: set_max_delay: 1.25 (at most 1.111)
             fail limits/shift: set_max_delay: 1.25 (at most 1.111)
 
-Not run in these records: the clean-checkout ``make signoff`` and the ``--release`` runs, which follow below.
+Clean checkout and release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of 7bf6d6c beside the limits folder rebuilt releases 1.0 to 2.0 to their
+digests and signed off all four configurations (run record signoff_make_7). On that checkout, the release runs
+followed, each with an output folder of its own, the lane's beside the strip's sign-off of ``make signoff`` and the
+strip's after it::
+
+    signoff run signoff/spmv_lane_900.toml --release -j 4 --out build/signoff/release_spmv_lane_900
+    SIGNOFF PASS spmv_lane_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/spmv_900.toml --release -j 8 --out build/signoff/release_spmv_900
+    SIGNOFF PASS spmv_900: 32 passed; not applicable: antenna, rebuilt
+
+Both compared the lock (3 of 3) and found the record's 18 figures within 2%. The strip's ``levels`` took the
+lane's whole run on the same GDS and RTL, and its faults were 7 of 7 again. Nothing was left open in either run.
+
+CI passed all 14 steps on a clean clone of 09a5013 with no limits folder beside it, in 983 s, while ``make
+signoff`` ran beside it.

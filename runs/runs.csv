@@ -34,3 +34,4 @@ release_2_0_bench,both,grade bench at 1.25 and 1.111 ns with the end-of-check sw
 grade_02_strip,spmv_900,strip at 1.111 ns with the grade lane's views and release 1.0's pin map; routed and timed flat,23.7,0,3.0,4,0,5000,ab187a7,2026-12-23
 release_2_0,both,whole sign-off --record of spmv_lane_900 then spmv_900 (SIGNOFF PASS 29 and 31),31.6,0,9.7,,0,,4eed40e,2026-12-23
 signoff_make_7,all,make signoff from a clean checkout (releases 1.0 to 2.0; leaf hold bound of 1.2 and 1.3 open),23.7,0,3.0,,0,,7bf6d6c,2026-12-23
+release_2_0_release,both,sign-off --release of spmv_lane_900 and spmv_900 (clean checkout),31.6,0,9.7,,0,,7bf6d6c,2026-12-23
