@@ -114,4 +114,4 @@ Both compared the lock (3 of 3) and found the record's 18 figures within 2%. The
 lane's whole run on the same GDS and RTL, and its faults were 7 of 7 again. Nothing was left open in either run.
 
 CI passed all 14 steps on a clean clone of 09a5013 with no limits folder beside it, in 983 s, while ``make
-signoff`` ran beside it.
+signoff`` ran beside it, and again on a clean clone of 307e72b, alone, in 1,009 s.
