@@ -48,13 +48,16 @@ $(TOP_BUILD)/synth/spmv.v: $(TOP_BUILD)/synth/inputs.sha
 top-synth: $(TOP_BUILD)/synth/spmv.v
 
 # STRIP
-TOP_STRIP_INPUTS := flow/spmv/strip.toml flow/scripts/floorplan_top.py
+# A derivative with another floorplan passes its own settings and the script that writes its geometry.
+TOP_GEOMETRY_SETTINGS ?= flow/spmv/strip.toml
+TOP_GEOMETRY_SCRIPT ?= flow/scripts/floorplan_top.py
+TOP_STRIP_INPUTS := $(TOP_GEOMETRY_SETTINGS) $(TOP_GEOMETRY_SCRIPT)
 
 $(TOP_BUILD)/floorplan/strip.sha: FORCE
 	@$(STAMP) $@ $(TOP_STRIP_INPUTS) $(TOP_LANE_LEF)
 
 $(TOP_BUILD)/floorplan/geometry.tcl: $(TOP_BUILD)/floorplan/strip.sha
-	$(PYTHON) flow/scripts/floorplan_top.py flow/spmv/strip.toml --lef $(TOP_LANE_LEF) \
+	$(PYTHON) $(TOP_GEOMETRY_SCRIPT) $(TOP_GEOMETRY_SETTINGS) --lef $(TOP_LANE_LEF) \
 		--make $(@D)/geometry.mk --tcl $@
 
 # LAYOUT FLOW
@@ -172,10 +175,12 @@ define top_corners
 endef
 
 # CLOCK TREE
-# The tree for clk and pclk, then setup and hold repair at both corners in the tree step's own hook.
+# The tree for clk and pclk, then setup and hold repair at both corners in the tree step's own hook. A derivative
+# adds the hooks of its own trunks.
+TOP_CTS_EXTRA ?=
 TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(LANE_VIEWS)/spmv_lane_fast.lib $(LANE_VIEWS)/spmv_lane_slow.insertion \
 	$(TOP_CONFIG_FILES) \
-	flow/spmv/cts_prepare.tcl flow/spmv/cts_repair.tcl flow/spmv/shift_hold.tcl flow/spmv/report_corners.tcl
+	flow/spmv/cts_prepare.tcl flow/spmv/cts_repair.tcl flow/spmv/shift_hold.tcl flow/spmv/report_corners.tcl $(TOP_CTS_EXTRA)
 # The shift mode's hold repair aims as far above zero as the tree step's (ps).
 TOP_HOLD_MARGIN := 15
 
