@@ -2,6 +2,9 @@
 # The strip's GDS with the lanes merged, its abstract, timing view and SPEF at each corner, netlist and the
 # constraints of both modes, and the lane's own views beside them, all under build/views.
 VIEWS_DIR := $(BUILD)/views
+# A top that takes another release's lane passes that lane's layout and database.
+VIEWS_LANE_GDS ?= $(LANE_BUILD)/final/spmv_lane.gds
+VIEWS_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 
 $(VIEWS_DIR)/spmv.lef: $(TOP_BUILD)/final/spmv.gds flow/spmv/views.tcl flow/scripts/handoff_sdc.tcl $(TOP_SDC) $(LANE_SDC)
 	rm -rf $(VIEWS_DIR)
@@ -23,7 +26,7 @@ $(VIEWS_DIR)/spmv.lef: $(TOP_BUILD)/final/spmv.gds flow/spmv/views.tcl flow/scri
 	cp $(TOP_BUILD)/final/spmv.gds $(VIEWS_DIR)/spmv.gds
 	mkdir -p $(VIEWS_DIR)/spmv_lane
 	cp $(LANE_VIEWS)/spmv_lane.lef $(LANE_VIEWS)/spmv_lane.v $(LANE_VIEWS)/spmv_lane_*.lib \
-		$(LANE_VIEWS)/spmv_lane_*.spef $(LANE_BUILD)/final/spmv_lane.gds $(VIEWS_DIR)/spmv_lane/
+		$(LANE_VIEWS)/spmv_lane_*.spef $(VIEWS_LANE_GDS) $(VIEWS_DIR)/spmv_lane/
 
 # The port budgets of the SDC count from the mean clock arrival, which the sign-off helper finds in the routed
 # tree. The hand-off SDC is written back with the register pin that the helper chose, so it reads without it.
@@ -32,7 +35,7 @@ $(VIEWS_DIR)/spmv.lef: $(TOP_BUILD)/final/spmv.gds flow/spmv/views.tcl flow/scri
 	    HANDOFF_SPEF=$(VIEWS_DIR)/spmv_slow.spef HANDOFF_CORNER=slow HANDOFF_SDC=$(TOP_CONSTRAINTS)_$$mode.sdc \
 	    HANDOFF_OUT=$(VIEWS_DIR)/spmv_$$mode.sdc $(TOP_BACK_RUN) flow/scripts/handoff_sdc.tcl \
 	    > $(VIEWS_DIR)/handoff_spmv_$$mode.log 2>&1 || { tail $(VIEWS_DIR)/handoff_spmv_$$mode.log; exit 1; }; \
-	  HANDOFF_LIBERTY="$(LANE_LIBERTY)" HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
+	  HANDOFF_LIBERTY="$(LANE_LIBERTY)" HANDOFF_ODB=$(VIEWS_LANE_ODB) \
 	    HANDOFF_SPEF=$(VIEWS_DIR)/spmv_lane/spmv_lane_slow.spef HANDOFF_CORNER=slow \
 	    HANDOFF_SDC=$(LANE_CONSTRAINTS)_$$mode.sdc HANDOFF_OUT=$(VIEWS_DIR)/spmv_lane/spmv_lane_$$mode.sdc \
 	    $(LAYOUT_RUN) flow/scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_spmv_lane_$$mode.log 2>&1 \

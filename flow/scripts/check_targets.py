@@ -34,6 +34,8 @@ class Def:
                                      r"\s+STEP\s+(\d+)\s+(\d+)", text, flags=re.M)]:
             self.rows.append((int(x), int(y), int(nx), int(ny), int(sx), int(sy), site))
         section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
+        die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = tuple(int(value) / self.units for value in die.groups()) if die else None
         self.components = []
         for entry in section.group(1).split(";"):
             match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
@@ -93,7 +95,13 @@ def channels(layout, sizes, block, row_height):
     boxes.sort()
     rows = list(layout.row_boxes(row_height))
     gaps = []
-    for left, right in zip(boxes, boxes[1:]):
+    # Neighbours are taken within a row of partitions, which share their height.
+    pairs = []
+    for index, left in enumerate(boxes):
+        beside = [box for box in boxes[index + 1:] if box[1] < left[3] and box[3] > left[1]]
+        if beside:
+            pairs.append((left, beside[0]))
+    for left, right in pairs:
         gap = (left[2], max(left[1], right[1]), right[0], min(left[3], right[3]))
         held = any(r[0] < gap[2] and r[2] > gap[0] and r[1] < gap[3] and r[3] > gap[1] for r in rows)
         gaps.append((left[4], right[4], gap[2] - gap[0], "hub" if held else "plain"))
@@ -113,6 +121,11 @@ def main():
     parser.add_argument("--utilization-limit", type=float, help="highest utilization of the final stage (%%)")
     parser.add_argument("--utilization-floor", type=float, default=0.0, help="lowest utilization of the final stage (%%)")
     parser.add_argument("--channel-limit", type=float)
+    parser.add_argument("--outline-limit", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="largest width and height of the die (um)")
+    parser.add_argument("--spare-share", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="share of the level's own cells that the spare groups take (%%)")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--site-width", type=float, default=0.054)
     args = parser.parse_args()
@@ -156,6 +169,26 @@ def main():
             verdict(100 * slvt / cells <= args.slvt_limit,
                     f"{stage}: SLVT share overall {100 * slvt / cells:.1f}% ({slvt} of {cells}), "
                     f"limit {args.slvt_limit:.0f}%")
+
+        # OUTLINE
+        if args.outline_limit is not None:
+            if layout.die is None:
+                verdict(False, f"{stage}: no DIEAREA in {path}")
+            else:
+                width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+                verdict(width <= args.outline_limit[0] + 1e-6 and height <= args.outline_limit[1] + 1e-6,
+                        f"{stage}: outline {width:.3f} x {height:.3f} um ({width * height:,.0f} um2), "
+                        f"limit {args.outline_limit[0]:.0f} x {args.outline_limit[1]:.0f} um")
+
+        # SPARE SHARE
+        if args.spare_share is not None:
+            spares = sum(1 for name, master, _ in layout.components if name.startswith(args.spare_prefix)
+                         and master in sizes and sizes[master][1] < 1.0 and not master.startswith("TIE")
+                         and not TAP.match(master) and not FILL.match(master))
+            share = 100 * spares / max(own_cells, 1)
+            verdict(spares and args.spare_share[0] <= share <= args.spare_share[1],
+                    f"{stage}: spare cells {share:.2f}% of the level's own cells ({spares} of {own_cells}), "
+                    f"{args.spare_share[0]:.0f}% to {args.spare_share[1]:.0f}%")
 
         # UTILIZATION
         if args.utilization_limit is not None:

@@ -13,8 +13,10 @@ export MACRO_PLACEMENT_TCL = $(SPMV_ROOT)/flow/spmv_2row/rows.tcl
 # PLACEMENT
 # Spare groups join the top after its chains are stitched, each in the fence where it stands, with release 2.0's
 # settings. The station columns hold 3.3 um of rows, so spare cells may come within 1.5 um of a lane there and in
-# the hub, half a micron inside the fences' own halo.
-export POST_GLOBAL_PLACE_TCL = $(SPMV_ROOT)/flow/spmv_900/post_global_place.tcl
+# the hub, half a micron inside the fences' own halo. The derivative's copy of the group script spaces groups along
+# those 270 um columns by the reach of a spare instead of a square grid, which put a group every 32.5 um and gave
+# 31 groups, 2.14% of the top's cells, over the 2% that the specification allows.
+export POST_GLOBAL_PLACE_TCL = $(SPMV_ROOT)/flow/spmv_2row/post_global_place.tcl
 export SPARE_PLAN = $(SPMV_BUILD)/spares/plan.tcl
 export SPARE_REPORT = $(SPMV_BUILD)/spares/groups.txt
 export SPARE_GROUP_PREFIX = h

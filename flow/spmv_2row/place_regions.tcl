@@ -84,23 +84,62 @@ proc edge_cells {block candidates station low high} {
   return $found
 }
 
+# LANE TIES
+# A tie that holds only lane inputs is split into one tie cell for each input, so that each stands beside its pin.
+# Shared ties of the end lanes' far sides strung wires between the rows along the end columns. The channel ties,
+# kept from repair, stay as they are.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] { expr {$iterm eq $output ? [continue] : $iterm} }]
+  if {[llength [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]]} continue
+  foreach iterm [lrange $loads 1 end] {
+    set cell [odb::dbInst_create $block [$inst getMaster] "lane_tie_$split"]
+    set tied [odb::dbNet_create $block "lane_tie_${split}_net"]
+    $iterm disconnect
+    $iterm connect $tied
+    [lindex [lmap pin [$cell getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $tied
+    incr split
+  }
+}
+puts "lane ties: $split tie cells added, one for each lane input"
+
 set ties {}
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
     lappend ties $inst
   }
 }
+set south_ties {}
+
+# Whether every load of a tie is a pin of a lane in the south row.
+proc south_tie {inst} {
+  global strip_rows
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set lane [[$load getInst] getName]
+      if {![dict exists $strip_rows $lane] || [dict get $strip_rows $lane] ne "south"} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
 
 # STATIONS
-# Each station fills its end column over both rows, with the port buffers and the ties of that edge.
-set west_box [dict get $strip_regions west_station]
-set east_box [dict get $strip_regions east_station]
+# Each station stands in its end column beside the north row, with the port buffers and the ties of that edge.
 set west_station [station_cells $block {u_west.* u_west/*}]
 set east_station [station_cells $block {u_east.* u_east/*}]
 
 # PORT BUFFERS
 # Every port gets its buffer here, so that the buffer joins its station. Placement would otherwise remove these and
-# put its own outside the fences, in the north channel. The stations are traced first, while the reset nets still
+# put its own outside the fences, in the channels. The stations are traced first, while the reset nets still
 # end at their ports. The buffers stand at their ports until global placement, off the rows, so they are left
 # unplaced for the supply check.
 set before {}
@@ -125,15 +164,31 @@ set west [concat $west_station [edge_cells $block [concat $port_buffers $ties] \
   [dict create {*}[concat {*}[lmap cell $west_station { list $cell 1 }]]] [expr {$first_lane + 1.0}] 1e9]]
 set east [concat $east_station [edge_cells $block [concat $port_buffers $ties] \
   [dict create {*}[concat {*}[lmap cell $east_station { list $cell 1 }]]] -1e9 [expr {$last_lane - 1.0}]]]
-fence $block $unit west_station $west_box $west
-fence $block $unit east_station $east_box $east
+
+# The ties of the south row's end lanes stand below the stations, beside their pins.
+foreach side {west east} {
+  set kept {}
+  set below {}
+  foreach cell [set $side] {
+    if {[string match TIE* [[$cell getMaster] getName]] && [south_tie $cell]} {
+      lappend below $cell
+    } else {
+      lappend kept $cell
+    }
+  }
+  set $side $kept
+  fence $block $unit ${side}_station [dict get $strip_regions ${side}_station] $kept
+  fence $block $unit ${side}_ties [dict get $strip_regions ${side}_ties] $below
+  foreach cell $below {
+    dict set south_ties $cell 1
+  }
+}
 
 # HUB TIES
-# The chain heads' hub-side slots 2 and 3 carry nothing, so their down inputs are tied. Each of those inputs gets
-# a tie cell of its own in the hub fence, beside its pin, instead of one wire along the lane's whole edge.
+# The chain heads' hub-side slots 2 and 3 carry nothing, so their down inputs are tied. Their tie cells stand in
+# the hub fence, beside their pins.
 lassign [dict get $strip_regions hub] hub_x0 hub_y0 hub_x1 hub_y1
 set hub_ties {}
-set split 0
 foreach inst $ties {
   set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
   set net [$output getNet]
@@ -147,25 +202,17 @@ foreach inst $ties {
       set at_hub 0
     }
   }
-  if {!$at_hub} continue
-  lappend hub_ties $inst
-  foreach iterm [lrange $loads 1 end] {
-    set cell [odb::dbInst_create $block [$inst getMaster] "hub_tie_$split"]
-    set tied [odb::dbNet_create $block "hub_tie_${split}_net"]
-    $iterm disconnect
-    $iterm connect $tied
-    [lindex [lmap pin [$cell getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $tied
-    lappend hub_ties $cell
-    incr split
+  if {$at_hub} {
+    lappend hub_ties $inst
   }
 }
-puts "hub ties: [llength $hub_ties] tie cells at the chain heads' hub-side pins, $split of them added"
+puts "hub ties: [llength $hub_ties] tie cells at the chain heads' hub-side pins"
 
 # HUB
 # Every other cell of the synthesized top but the other tie cells and the port buffers belongs to the hub. The
 # channels stay free for the clock, reset and scan enable trees and the tie cells at the lanes' north pins.
 set stations {}
-foreach cell [concat $west $east $port_buffers] {
+foreach cell [concat $west $east $port_buffers [dict keys $south_ties]] {
   dict set stations $cell 1
 }
 set hub $hub_ties
