@@ -176,3 +176,35 @@ doc/images/spmv_2row.png: $(TWO_ROW_PICTURE_DIR)/inputs.sha
 		> $(TWO_ROW_PICTURE_DIR)/picture.log 2>&1 || (tail $(TWO_ROW_PICTURE_DIR)/picture.log; exit 1)
 	grep "^picture:" $(TWO_ROW_PICTURE_DIR)/picture.log
 	convert $(TWO_ROW_PICTURE_DIR)/top.png -colors 64 -strip $@
+
+# FLOORPLAN TABLE
+# doc/generated/floorplan_2row.rst is written by the floorplan script from the same settings and LEF as the flow's
+# geometry, and committed with it.
+.PHONY: 2row-floorplan-doc
+2row-floorplan-doc: 2row-lane
+	$(PYTHON) flow/scripts/floorplan_rows.py flow/spmv_2row/rows.toml --lef $(TWO_ROW_LANE)/views/spmv_lane.lef \
+		--make $(TWO_ROW_BUILD)/floorplan_doc.mk --tcl $(TWO_ROW_BUILD)/floorplan_doc.tcl --rst doc/generated/floorplan_2row.rst
+	cmp $(TWO_ROW_BUILD)/floorplan_doc.tcl $(TWO_ROW_BUILD)/spmv/floorplan/geometry.tcl
+
+# BUS TABLE
+# doc/generated/flat_buses_2row.rst is written from the derivative's flat timing logs (make 2row-check-flat) and
+# committed with flow/scripts/flat_tables.py. FLAT_COMMIT names the checkout that ran the flat timing.
+.PHONY: 2row-doc-tables
+2row-doc-tables:
+	$(PYTHON) flow/scripts/flat_tables.py --commit "$(FLAT_COMMIT)" --run "make 2row-check-flat" \
+		-o doc/generated/flat_buses_2row.rst \
+		$(foreach mode,func shift,$(foreach corner,slow fast,$(TWO_ROW_BUILD)/spmv/flat/flat_$(mode)_$(corner).log))
+
+# BUDGET BASIS
+# The port slack of the grade's routed lane at SS with its own 1,111 ps constraints, by bus, from which the Budgets
+# document takes the lane's inside delay on each bus for the derivative's budgets.
+TWO_ROW_BUDGET_BASIS = $(TWO_ROW_BUILD)/budget_basis.log
+
+.PHONY: 2row-budget-basis
+2row-budget-basis:
+	@mkdir -p $(TWO_ROW_BUILD)
+	PORTS_LIBERTY="$(LANE_LIBERTY)" PORTS_TECH_LEF=$(LANE_TECH_LEF) PORTS_CELL_LEFS="$(LANE_CELL_LEFS)" \
+		PORTS_NETLIST=$(TWO_ROW_LANE)/views/spmv_lane.v PORTS_SPEF=$(TWO_ROW_LANE)/views/spmv_lane_slow.spef \
+		PORTS_SDC=constraints/spmv_lane_900_func.sdc $(LAYOUT_RUN) flow/spmv_lane/report_ports.tcl \
+		> $(TWO_ROW_BUDGET_BASIS) 2>&1 || (tail $(TWO_ROW_BUDGET_BASIS); exit 1)
+	grep "^PORTS" $(TWO_ROW_BUDGET_BASIS)

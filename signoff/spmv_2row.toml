@@ -139,3 +139,11 @@ fails = "bench"
 name = "head_without_broadcast"
 build = "patch -s -p1 -d build/spmv_2row/src < eco/release_3_0/faults/head_without_broadcast.patch"
 fails = "bench"
+
+# INTERFACE
+# The derivative is laid out anew in two rows, so its outline and pins are its own. Its ports must stay those of
+# release 2.0's strip, so that a chip instantiates it as it does the strip.
+[frozen]
+start = "build/grade_900/spmv/final/spmv.def"
+keep = ["ports"]
+reason = "the two-row derivative keeps the 900 MHz strip's interface (names, widths and directions) unchanged"
