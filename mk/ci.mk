@@ -1,19 +1,34 @@
-# CI: each step records its verdict, and the run ends with one summary line.
+# CI: four chains of steps run side by side, each step after the one before it in its chain, and the run ends
+# with one summary line. Each step records its verdict. The chains share no build folder: the function checks, the
+# older releases' function checks, release 1.0's layout steps, and the grade's layout steps with the derivative's,
+# which read the grade lane's views. The patched source copies are written first, since chains of both kinds read
+# them.
 
-CI_STEPS ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-900 ci-function-lane ci-lock-eco2 \
-  ci-lane-flow ci-checks ci-early-lane ci-early-spmv ci-lane-flow-900 ci-early-lane-900 ci-early-spmv-900
+CI_CHAIN_1 ?= ci-function-900 ci-function-2row
+CI_CHAIN_2 ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2
+CI_CHAIN_3 ?= ci-lane-flow ci-checks ci-early-lane ci-early-spmv
+CI_CHAIN_4 ?= ci-lane-flow-900 ci-early-lane-900 ci-early-spmv-900 ci-floorplan-2row ci-early-2row
+CI_STEPS = $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4)
 CI_RESULTS = $(BUILD)/ci/results
-CI_THREADS ?= 8
+CI_THREADS ?= 4
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory eco-sources fix-sources grade-sources 2row-sources > $(BUILD)/ci/sources.log 2>&1 \
+		|| (tail $(BUILD)/ci/sources.log; exit 1)
+	@for chain in "$(CI_CHAIN_1)" "$(CI_CHAIN_2)" "$(CI_CHAIN_3)" "$(CI_CHAIN_4)"; do \
+	  ( for step in $$chain; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      echo "$$verdict $$step $$(( $$(date +%s) - start )) s" >> $(CI_RESULTS); \
+	    done ) & \
+	done; \
+	wait
 	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
+	  grep -E "^(PASS|FAIL) $$step " $(CI_RESULTS) || echo "FAIL $$step did not report" | tee -a $(CI_RESULTS); \
 	  grep -E "^(PASS|FAIL|SIGNOFF)|passed|failed|TIMING|error" $(BUILD)/ci/$$step.log | tail -12; \
 	done
 	@echo "$$(grep -c '^PASS' $(CI_RESULTS)) passed, $$(grep -c '^FAIL' $(CI_RESULTS)) failed"
@@ -86,3 +101,16 @@ ci-early-spmv-900:
 	$(MAKE) --no-print-directory grade-top-synth
 	signoff run signoff/spmv_900.toml --early $(BUILD)/grade_900/spmv/synth/spmv.v -j $(CI_THREADS) \
 		--out $(BUILD)/signoff/ci_spmv_900_early
+
+# TWO-ROW DERIVATIVE
+# The derivative's synthesis, floorplan and placement with the grade lane's views, held to its floorplan, and its
+# early sign-off on the synthesized netlist. ci-early-spmv-900 takes the grade lane to its views first.
+.PHONY: ci-floorplan-2row ci-early-2row
+ci-floorplan-2row:
+	$(MAKE) --no-print-directory 2row-top-place
+	$(MAKE) --no-print-directory 2row-check-floorplan
+
+ci-early-2row:
+	$(MAKE) --no-print-directory 2row-top-synth
+	signoff run signoff/spmv_2row.toml --early $(BUILD)/spmv_2row/spmv/synth/spmv.v -j $(CI_THREADS) \
+		--out $(BUILD)/signoff/ci_spmv_2row_early
