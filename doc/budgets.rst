@@ -329,3 +329,60 @@ reset inputs, including the lanes' ``rst_n`` pins, are bounded at 1,111 ps.
 
 In the grade's first placement, with these budgets, the ports' worst end was ``bc_f`` at +31.2 ps, behind the
 multiplier's first stage in ``u_mac`` at +23.7 ps (run record grade_01).
+
+Two-row derivative
+------------------
+
+The derivative reuses the grade's lane as it is, so the lane's budgets above stand, and only the top's flights
+change. A far lane now sits behind one crossing instead of three, and the hub's wires run up and down its column
+to the heads of both rows. We derived the derivative's budgets by bus from its first routed flat timing (``make
+2row-check-flat``, ``func`` at SS), as for the grade: the outside part of a path is at most the flat path's length
+(1,111 - 40 ps less its flat slack) less the shortest inside delay of the grade's routed lane on that bus. Those
+inside delays are the 291 ps inside budget less the lane's port slack at SS with its own constraints (``make
+2row-budget-basis``): ``gq_`` 114.7 ps, ``bs_`` 124.5 ps, ``rb_`` 130.5 ps and ``bc_h`` 145.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - flat slack, grade strip (ps)
+     - flat slack, derivative (ps)
+     - outside part, strip, at most (ps)
+     - outside part, derivative, at most (ps)
+     - left of the 780 ps outside budget (ps)
+   * - ``gq_``
+     - 220.6
+     - 315.5
+     - 735.7
+     - 640.8
+     - 139.2
+   * - ``bs_``
+     - 561.9
+     - 628.4
+     - 384.6
+     - 318.1
+     - 461.9
+   * - ``rb_``
+     - 269.3
+     - 248.8
+     - 671.2
+     - 691.7
+     - 88.3
+   * - ``bc_``
+     - 450.4
+     - 455.6
+     - 475.1
+     - 469.9
+     - 310.1
+
+The gather flight gains 95 ps, since L0 reads L7 through L1, the hub and L6 instead of across the whole strip. The
+readback's worst path is longer by 20.5 ps: L7's ``done`` reaches the sequencer at the hub's top through L6 and the
+whole height of the hub column. Every bus keeps at least 88 ps of its outside budget, so the lane's budgets hold at
+every derivative position, and the derivative needs no budget of its own inside the lane.
+
+The top's ports keep the chip's figures. Their flat slack at SS is 201.6 ps into the top (``res_ready``) and
+153.4 ps out of it (``res_data``), against 220.5 and 90.4 ps in the grade strip.
+
+The full tables by bus and mode are in the generated page below, from the same run.
+
+.. include:: generated/flat_buses_2row.rst

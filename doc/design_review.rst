@@ -752,3 +752,66 @@ against its implementation plan.
      - Closure by the flow's repair, with SLVT swaps before upsizing, and utilization recorded after hold
        repair. The trial used 2,215 um2 (52.3%), the routed lane 2,240 um2 (52.5%) at 13.9% SLVT.
      - run record grade_01; ``make grade-check-targets``
+
+Release 3.0 change
+------------------
+
+Release 3.0 is the two-row derivative ``spmv_2row``: release 2.0's function and lane in a top of two rows of four
+lanes, for a slot of at most 440 x 270 um. Findings 61 to 63 were raised against the plan of the derivative before
+its first layout, and 64 and 65 were found in its first placement and global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - A mirrored north row (MX west of the hub, R180 east), sharing one channel with the south row, puts a lane
+       pin at height y at y0 + 128.79 - y. On-track M6 pins (0.016 + 0.064k um) then need y0 = 0.010 mod 0.064
+       and M4 pins (0.012 + 0.048k um) y0 = 0.018 mod 0.048, which no origin meets. At y0 = 135.0 the first
+       down-slot pin lands 14 nm off its M6 track, and so do about a thousand pins on each hub side.
+     - high
+     - Both rows are placed as the strip's lanes are (R0 west, MY east with the 0.024 um shift), each with its own
+       channel along its north edge. The north row's origin, 135.168 um, is on the 0.192 um grid that the M4 and
+       M6 tracks share.
+     - ``make 2row-check-floorplan`` (every lane pin against the DEF's tracks; it fails with 3,858 pins off track
+       when L0 and L1 are mirrored at 135.0 um); the routed DRC of ``spmv_2row``
+   * - 62
+     - Counted with six channels a row, or with the strip's 8.2 um end columns and the second channel of finding
+       61, the die comes to 114,070 or 114,540 um2, over the 114,000 um2 goal.
+     - medium
+     - Two plain channels a row, the stations and the hub abutting their lanes with their 1 um clearance inside
+       their own widths. The columns and the hub are sized again from the first placement (finding 64).
+     - ``make 2row-check-targets`` (outline within 440 x 270 um); ``die_area_um2`` in sign-off
+   * - 63
+     - The plan had the result credit leave at L5's far side. The east station drives it into L5's ``xu_f``, and
+       it reaches the hub from L4's ``xu_h``, so it enters there, and the ties and open outputs follow from each
+       signal's direction.
+     - low
+     - The wiring names each external signal's direction: load beats and APB requests enter at L0's far side and
+       APB responses leave there, results and check status leave at L5's far side and the credit enters there.
+     - the bench of ``spmv_2row`` (every stream, APB read and result back-pressure); the planted faults
+       ``west_heads_exchanged`` and ``head_without_broadcast``
+   * - 64
+     - With the stations spread over both rows of 4.3 um columns, as planned, the east station's logic sat in
+       both halves while its lane pins and ports are all beside the north row. Global routing found 407 nets
+       that had to cross the column's south half, where it counted 182 tracks, and overflowed on 9,414 tracks.
+       No horizontal layer is free over a lane, so those nets cannot leave the column.
+     - high
+     - The station fences stand beside the north row and the channel between the rows, where their pins and
+       ports are, and the ties of the south end lanes' far sides stand below them, one tie cell for each input.
+       The east column grows to 7.776 um, so that the east station's 364 um2 take 38% of its rows there. The die
+       is 419.904 x 270 um, 113,374 um2.
+     - run record 2row_01 (the congestion before and after); the routed DRC and router markers of ``spmv_2row``
+   * - 65
+     - Spare groups on the strip's square grid (32.5 um) put one group every 32.5 um along each 270 um end column
+       and the hub, 31 groups, 2.14% of the top's cells at placement, over the 2% allowed.
+     - medium
+     - The derivative's group script spaces groups along a narrow column as far apart as keeps every point within
+       the reach that the square grid gives (half the column's width plus half the spacing within the pitch).
+       28 groups take 1.94% of the placed cells and 1.09% of the final ones.
+     - ``make 2row-check-targets`` (spare share of the top's final cells)

@@ -11,6 +11,7 @@ Halloysite-SPMV
    budgets
    floorplan
    floorplan_top
+   floorplan_2row
    clocking
    bus_plan
    checks

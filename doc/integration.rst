@@ -675,6 +675,86 @@ The spare groups are placed with the logic, before the clock tree, as release 1.
 12 groups in the lane (180 cells) and 23 in the strip (345 cells). Each spare flop hangs on the tree as any flop
 does, and none is on a chain.
 
+Release 3.0, the two-row derivative
+-----------------------------------
+
+Release 3.0 (``spmv_2row``) is release 2.0's function at 900 MHz in another outline, for a die that carries the
+units in four columns of four. It is 419.904 x 270.000 um (113,374 um2), within a slot of 440 x 270 um, and holds
+the same eight grade lanes in two rows of four (:doc:`floorplan_2row`). Its ports are the strip's, with the same
+names, widths and directions, which its sign-off holds in a ``[frozen]`` table against release 2.0's strip, so a
+chip instantiates it as it does the strip. Every cycle figure of the interface is unchanged. The strip's releases
+stay as they are.
+
+The chip takes the derivative's views from ``make 2row-views`` (``build/spmv_2row/views``). The lane's views in
+``spmv_lane/`` are release 2.0's, byte for byte (``make check-2row-lane-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - for 3.0
+   * - ``spmv.lef``
+     - new: 419.904 x 270.000 um, 356 signal pins on the west and east edges
+   * - ``spmv.gds``, ``spmv.v``, ``spmv_<corner>.spef``, ``spmv_<corner>.lib``
+     - new layout
+   * - ``spmv_func.sdc``, ``spmv_shift.sdc``
+     - the grade's constraints, resolved on the derivative's tree
+   * - the lane's GDS, LEF, netlist, SPEF, Liberty and SDC
+     - release 2.0's, unchanged
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+* West edge: ``ld_*`` and ``apb_*``, level with L0's far-side pins in the north row, and ``clk``, ``pclk``,
+  ``rst_n``, ``presetn``, ``scan_en`` and ``scan_in`` on M4 in the channel between the rows (128.8 to 135.2 um).
+* East edge: ``res_*`` and ``chk_*``, level with L5's far-side pins in the north row, and ``scan_out`` on M4 in the
+  channel between the rows.
+* No pin on the north or south edge. The load stream and the APB requests enter at L0's far side, and the APB
+  responses leave there. Results and check status leave at L5's far side, and the result credit enters there.
+
+Lanes
+~~~~~
+
+The north row holds L0, L1, L4 and L5 at 135.168 um, and the south row L2, L3, L6 and L7 on the south edge. In both
+rows the west lanes are placed R0 and the east lanes MY, with the hub column between L1 and L4 and between L3 and
+L6. Every lane pin lies on the top's tracks.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge in the channel between the rows, at 900 MHz with 40 ps of setup and 8 ps of hold
+uncertainty, and ``pclk`` beside it at 100 MHz. The hand-off SDC gives the mean arrival of ``clk`` at the top's
+registers at SS as 473.8 ps, 104 ps earlier than in the strip, since the trunk is shorter, and of ``pclk`` as
+495.6 ps. The port budgets keep the chip's absolute figures, as in release 2.0.
+
+The supply is the strip's: M8 and M9 meshes at a 21.6 um pitch with the supply pins on M9, and the chip's bumps
+above. The static IR drop is shared as before, 1.0% in each lane and 2.0% at the top with the lanes.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Four chains, ``scan_in[k]`` to ``scan_out[k]``, through both stations, the hub and all eight lanes, shifted at
+10 ns (``make 2row-check-scan``). The top has 28 spare groups (420 cells with their ties), placed before the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - output
+   * - 0
+     - 6,567
+     - inverted
+   * - 1
+     - 6,577
+     - inverted
+   * - 2
+     - 6,576
+     - true
+   * - 3
+     - 6,578
+     - true
+
 Software sequence
 -----------------
 
