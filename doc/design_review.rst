@@ -813,5 +813,5 @@ its first layout, and 64 and 65 were found in its first placement and global rou
      - medium
      - The derivative's group script spaces groups along a narrow column as far apart as keeps every point within
        the reach that the square grid gives (half the column's width plus half the spacing within the pitch).
-       28 groups take 1.94% of the placed cells and 1.09% of the final ones.
+       28 groups take 1.94% of the placed cells and 1.26% of the final ones (420 of 33,432).
      - ``make 2row-check-targets`` (spare share of the top's final cells)

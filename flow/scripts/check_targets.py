@@ -183,7 +183,7 @@ def main():
         # SPARE SHARE
         if args.spare_share is not None:
             spares = sum(1 for name, master, _ in layout.components if name.startswith(args.spare_prefix)
-                         and master in sizes and sizes[master][1] < 1.0 and not master.startswith("TIE")
+                         and master in sizes and sizes[master][1] < 1.0
                          and not TAP.match(master) and not FILL.match(master))
             share = 100 * spares / max(own_cells, 1)
             verdict(spares and args.spare_share[0] <= share <= args.spare_share[1],

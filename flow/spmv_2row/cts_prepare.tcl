@@ -141,7 +141,30 @@ foreach {row y} [list south $south_y north $north_y] {
     }
   }
 }
-dict for {net count} [spread_sinks $sinks $taps $unit] {
+# Each station's registers all take the north row's tap at their end, beside L0 or L5, whose far pins and ports
+# they serve. Split between the two rows' taps by distance, 15 of the west station's registers fell on the south
+# tap, whose few sinks gave it a shallower subtree, and they were clocked 80 ps ahead of the other port registers
+# at sign-off, over its 55.6 ps bound.
+set station_taps [dict create u_west.* [lindex $taps 4] u_east.* [lindex $taps 7]]
+set others {}
+dict for {pattern tap} $station_taps {
+  set members {}
+  foreach iterm $sinks {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      lappend members $iterm
+    }
+  }
+  dict for {net count} [spread_sinks $members [list $tap] $unit] {
+    puts "clk tap $net: $count sinks of $pattern"
+  }
+}
+foreach iterm $sinks {
+  set name [[$iterm getInst] getName]
+  if {![string match u_west.* $name] && ![string match u_east.* $name]} {
+    lappend others $iterm
+  }
+}
+dict for {net count} [spread_sinks $others $taps $unit] {
   puts "clk tap $net: $count sinks"
 }
 
