@@ -335,7 +335,7 @@ Two-row derivative
 
 The derivative reuses the grade's lane as it is, so the lane's budgets above stand, and only the top's flights
 change. A far lane now sits behind one crossing instead of three, and the hub's wires run up and down its column
-to the heads of both rows. We derived the derivative's budgets by bus from its first routed flat timing (``make
+to the heads of both rows. We derived the derivative's budgets by bus from its final routed flat timing (``make
 2row-check-flat``, ``func`` at SS), as for the grade: the outside part of a path is at most the flat path's length
 (1,111 - 40 ps less its flat slack) less the shortest inside delay of the grade's routed lane on that bus. Those
 inside delays are the 291 ps inside budget less the lane's port slack at SS with its own constraints (``make
@@ -352,36 +352,36 @@ inside delays are the 291 ps inside budget less the lane's port slack at SS with
      - left of the 780 ps outside budget (ps)
    * - ``gq_``
      - 220.6
-     - 315.5
+     - 312.0
      - 735.7
-     - 640.8
-     - 139.2
+     - 644.3
+     - 135.7
    * - ``bs_``
      - 561.9
-     - 628.4
+     - 611.0
      - 384.6
-     - 318.1
-     - 461.9
+     - 335.5
+     - 444.5
    * - ``rb_``
      - 269.3
-     - 248.8
+     - 239.1
      - 671.2
-     - 691.7
-     - 88.3
+     - 701.4
+     - 78.6
    * - ``bc_``
      - 450.4
-     - 455.6
+     - 472.0
      - 475.1
-     - 469.9
-     - 310.1
+     - 453.5
+     - 326.5
 
-The gather flight gains 95 ps, since L0 reads L7 through L1, the hub and L6 instead of across the whole strip. The
-readback's worst path is longer by 20.5 ps: L7's ``done`` reaches the sequencer at the hub's top through L6 and the
-whole height of the hub column. Every bus keeps at least 88 ps of its outside budget, so the lane's budgets hold at
+The gather flight gains 91 ps, since L0 reads L7 through L1, the hub and L6 instead of across the whole strip. The
+readback's worst path is longer by 30.2 ps: L7's ``done`` reaches the hub's sequencer through L6 and up the hub
+column from the south row. Every bus keeps at least 78 ps of its outside budget, so the lane's budgets hold at
 every derivative position, and the derivative needs no budget of its own inside the lane.
 
-The top's ports keep the chip's figures. Their flat slack at SS is 201.6 ps into the top (``res_ready``) and
-153.4 ps out of it (``res_data``), against 220.5 and 90.4 ps in the grade strip.
+The top's ports keep the chip's figures. Their flat slack at SS is 212.0 ps into the top and 174.9 ps out
+of it, against 220.5 and 90.4 ps in the grade strip.
 
 The full tables by bus and mode are in the generated page below, from the same run.
 

@@ -413,3 +413,54 @@ layouts, its patched sources and its testbench at 1.111 ns. Each is a target of 
 Release 1.2's leaf hold bound is not run on the grade. It measures the hold lost on the leaves to which an ECO
 added a spare flop, against the layout before the ECO, and the grade's spare flops are placed and clocked with the
 logic, so there is no such layout to compare with.
+
+Release 3.0, the two-row derivative
+-----------------------------------
+
+The derivative is a new layout of the top around the grade's lane, so every check that release 2.0 passed runs
+again on the derivative's final top with the grade's final lane, its patched sources and its testbench at
+1.111 ns. Each is a target of ``mk/spmv_2row.mk`` or ``mk/spmv_2row_bench.mk`` that runs the level's own target in
+the derivative's build folder (``build/spmv_2row``), and ``make 2row-checks`` runs them all. The results below are
+from commit 0469a4e's layouts. The floorplan check is new with the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+   * - ``2row-check-scan``
+     - the final top with the grade's final lane
+     - 4 passed. Chains of 6,567 to 6,578 flops through both stations, the hub and all eight lanes, 40 unused
+       spare flops exempted
+   * - ``2row-check-scan-faults``
+     - the bad copies of the final top
+     - each bad copy fails on exactly its expected line
+   * - ``2row-check-xprop``
+     - the derivative's RTL top
+     - 6 passed, 0 failed
+   * - ``2row-check-targets``
+     - the final DEF with the grade's lane
+     - outline 419.904 x 270.000 um within 440 x 270 um, SLVT 2.6% of the top's own cells and 11.4% overall,
+       widest of four plain channels 2.160 um, spare cells 1.26% of the top's cells. It fails on the strip's
+       outline and on release 1.0's strip, which has no spares
+   * - ``2row-check-floorplan``, ``2row-check-final-floorplan``
+     - the placed and the final DEF, with the geometry and the lane's LEF
+     - 6 passed: lanes at their origins and orientations, all 15,544 lane pins on the top's tracks, four plain
+       channels with no cell, port sides, fences, routing layers. With L0 and L1 mirrored at 135.0 um it fails
+       on 3,858 pins 14 nm off their tracks
+   * - ``2row-check-flat``
+     - both levels' routed netlists and parasitics, both modes, SS and FF, at 1.111 ns
+     - every session passes: setup +27.1 ps at SS, hold +17.4 ps at SS and +6.4 ps at FF
+   * - ``2row-check-clock-levels``
+     - the final top with the grade lane's netlist and SPEF, functional mode
+     - lanes within -9.4 to +4.7 ps of the top's 6,837 registers at SS, +1.4 to +8.6 ps at FF
+   * - ``2row-check-flat-sim``
+     - both levels' final netlists, the testbench at 1.111 ns, with ``core_reset``
+     - round trip 8 cycles, the workload matches the reference model, the reset sweep passes
+   * - ``2row-views``
+     - the derivative's views from its final database, read back
+     - every view reads back, and the lane's 11 hand-off files equal release 2.0's digests
+   * - ``check-2row-faults``
+     - the derivative's sources with each of the eight planted faults, the testbench at 1.111 ns
+     - each fault fails the bench with its expected messages

@@ -724,8 +724,8 @@ Clock and power
 
 ``clk`` enters on the west edge in the channel between the rows, at 900 MHz with 40 ps of setup and 8 ps of hold
 uncertainty, and ``pclk`` beside it at 100 MHz. The hand-off SDC gives the mean arrival of ``clk`` at the top's
-registers at SS as 473.8 ps, 104 ps earlier than in the strip, since the trunk is shorter, and of ``pclk`` as
-495.6 ps. The port budgets keep the chip's absolute figures, as in release 2.0.
+registers at SS as 482.7 ps, 95 ps earlier than in the strip, since the trunk is shorter, and of ``pclk`` as
+492.3 ps. The port budgets keep the chip's absolute figures, as in release 2.0.
 
 The supply is the strip's: M8 and M9 meshes at a 21.6 um pitch with the supply pins on M9, and the chip's bumps
 above. The static IR drop is shared as before, 1.0% in each lane and 2.0% at the top with the lanes.

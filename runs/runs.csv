@@ -35,3 +35,8 @@ grade_02_strip,spmv_900,strip at 1.111 ns with the grade lane's views and releas
 release_2_0,both,whole sign-off --record of spmv_lane_900 then spmv_900 (SIGNOFF PASS 29 and 31),31.6,0,9.7,,0,,4eed40e,2026-12-23
 signoff_make_7,all,make signoff from a clean checkout (releases 1.0 to 2.0; leaf hold bound of 1.2 and 1.3 open),23.7,0,3.0,,0,,7bf6d6c,2026-12-23
 release_2_0_release,both,sign-off --release of spmv_lane_900 and spmv_900 (clean checkout),31.6,0,9.7,,0,,7bf6d6c,2026-12-23
+2row_01_trial,spmv_2row,first floorplan (4.32 um columns) through global route; global route failed in the east column,40.4,0,11.1,9414,not routed,,4ceb473,2026-12-23
+2row_01_trial,spmv_2row,second floorplan (7.776 um east column) through detailed route,31.9,0,9.2,0,0,5126,15dd41f,2026-12-23
+2row_02_route,spmv_2row,whole sign-off of the first routed layout: FAIL on port register skew (79.9 ps against 55.6),47.8,0,6.6,0,0,5126,bd3e772,2026-12-23
+2row_02_route,spmv_2row,station registers on the north end taps; routed and timed flat,27.1,0,6.4,0,0,5144,0469a4e,2026-12-23
+release_3_0,both,whole sign-off --record of spmv_lane_900 then spmv_2row (SIGNOFF PASS 29 and 31),50.3,0,3.5,0,0,5144,0469a4e,2026-12-23

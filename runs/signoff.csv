@@ -15,6 +15,22 @@ spmv,setup_slack_ns,0.059513
 spmv,synth_cells,18779
 spmv,timed_endpoints,31816
 spmv,wire_length_um,317836
+spmv_2row,bench_block_cycles,1763
+spmv_2row,bench_round_trip_cycles,8
+spmv_2row,bench_xload_cycles,512
+spmv_2row,cell_area_um2,5143.79
+spmv_2row,core_area_um2,113374
+spmv_2row,die_area_um2,113374
+spmv_2row,excepted_endpoints,750
+spmv_2row,exceptions,9
+spmv_2row,hold_slack_ns,0.003507
+spmv_2row,max_delays_ns,1.111
+spmv_2row,period_ns,1.111
+spmv_2row,power_mw,242.673
+spmv_2row,setup_slack_ns,0.050345
+spmv_2row,synth_cells,18855
+spmv_2row,timed_endpoints,31948
+spmv_2row,wire_length_um,361451
 spmv_900,bench_block_cycles,1763
 spmv_900,bench_round_trip_cycles,8
 spmv_900,bench_xload_cycles,512
