@@ -80,5 +80,5 @@ Before and after, on the build's layout:
      - +9.2
      - +6.4
 
-The spare flops on the south end taps stay about 60 to 80 ps ahead of the top's mean. They are not port
+The eight spare flops on the south end taps stay 50 to 91 ps ahead of the top's mean at SS. They are not port
 registers, and each still meets setup and hold in every sign-off corner.
