@@ -73,4 +73,27 @@ GDS, and its eleven hand-off views), and ``make check-release-3-0`` passes on it
 derivative's copies of the lane's hand-off files to release 2.0's digests (11 of 11), so the lane is release
 2.0's byte for byte. Releases 1.0 to 2.0 still match their tables in this build (30, 15, 28, 14 and 28 files).
 
-Not run here: the clean-checkout ``make signoff`` and the ``--release`` run, which follow in their own records.
+Clean checkout and release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` on a clean clone of 0e0edda (ee21a45 with README changes only) beside the limits
+folder, with build/ a link to an empty folder, rebuilt releases 1.0 to 3.0 to their digests, signed off the 1.2
+lane, the 1.3 strip, both grade levels and the derivative with the lock and the record compared (30, 32, 30, 32
+and 32 checks), and ran the project's checks on 1.3, the grade and the derivative. All of them pass on the grade
+and the derivative, and on 1.3 all but release 1.2's leaf hold bound, which signoff/pending lists (run record
+signoff_make_8, 149 minutes). The derivative's release run followed on that checkout, in an output folder of its
+own, after the grade lane's whole run of ``make signoff``::
+
+    signoff run signoff/spmv_2row.toml --release -j 8 --out build/signoff/release_spmv_2row
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       1 of 1 items passed, 76 s
+    PASS  drc          3 of 3 items passed, 1545 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 278 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS spmv_2row: 32 passed; not applicable: antenna, rebuilt
+
+It compared the lock (3 of 3) and found the record's 18 figures within 2%: setup +50.3 ps, hold +3.5 ps,
+113,374 um2, 242.67 mW, as in the recorded run. ``levels`` took the grade lane's whole run of the same checkout,
+and the faults were 9 of 9 again. Nothing was left open in the run.

@@ -40,3 +40,5 @@ release_2_0_release,both,sign-off --release of spmv_lane_900 and spmv_900 (clean
 2row_02_route,spmv_2row,whole sign-off of the first routed layout: FAIL on port register skew (79.9 ps against 55.6),47.8,0,6.6,0,0,5126,bd3e772,2026-12-23
 2row_02_route,spmv_2row,station registers on the north end taps; routed and timed flat,27.1,0,6.4,0,0,5144,0469a4e,2026-12-23
 release_3_0,both,whole sign-off --record of spmv_lane_900 then spmv_2row (SIGNOFF PASS 29 and 31),50.3,0,3.5,0,0,5144,0469a4e,2026-12-23
+signoff_make_8,all,make signoff from a clean checkout (releases 1.0 to 3.0; leaf hold bound of 1.2 and 1.3 open),23.7,0,3.0,,0,,0e0edda,2026-12-23
+release_3_0_release,spmv_2row,sign-off --release of spmv_2row (clean checkout),50.3,0,3.5,,0,5144,0e0edda,2026-12-23
