@@ -99,6 +99,7 @@ module spmv_hub
   spmv_hub_response_xbar u_response_xbar (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bs_rsp(bs_rsp),
     .gq_rsp(gq_rsp)
   );

@@ -4,9 +4,24 @@ module spmv_hub_response_xbar
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,   // holds the assertions off in shift
   input  logic [LANES*BS_RSP_W-1:0]  bs_rsp,
   output logic [LANES*GQ_RSP_W-1:0]  gq_rsp
 );
+
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+`endif
 
   localparam int BANK_W = GQ_RSP_TAG_LSB - GQ_RSP_BANK_LSB;
   localparam int DATA_W = GQ_RSP_BANK_LSB - GQ_RSP_DATA_LSB;
@@ -64,11 +79,13 @@ module spmv_hub_response_xbar
 
     // Every bank answers after the same latency and the request crossbar grants
     // a lane at most once per cycle, so two banks never answer one lane together.
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!assert_off) begin
         assert ((target[lane] & (target[lane] - LANES'(1))) == '0);
       end
     end
+`endif
   end
 
 endmodule

@@ -71,6 +71,7 @@ module spmv_lane
   spmv_lane_load u_load (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .scan_en         (scan_en),
     .lane_id         (lane_id),
     .bc              (bc_h),
     .start_a         (start_a),
@@ -108,6 +109,7 @@ module spmv_lane
   spmv_lane_streamer u_streamer (
     .clk              (clk),
     .rst_n            (lane_rst_n),
+    .scan_en          (scan_en),
     .matrix_write     (matrix_write),
     .matrix_address   (matrix_address),
     .matrix_data      (matrix_data),
@@ -183,6 +185,7 @@ module spmv_lane
   spmv_lane_mac u_mac (
     .clk          (clk),
     .rst_n        (lane_rst_n),
+    .scan_en      (scan_en),
     .clear        (start_a || start_x || go),
     .in_valid     (mac_valid),
     .value        (mac_value),
@@ -202,6 +205,7 @@ module spmv_lane
   spmv_lane_checksum u_checksum (
     .clk      (clk),
     .rst_n    (lane_rst_n),
+    .scan_en  (scan_en),
     .clear    (start_x),
     .cx_valid (cx_valid),
     .c        (cx_c),
@@ -219,6 +223,7 @@ module spmv_lane
   spmv_lane_bank_server u_bank_server (
     .clk          (clk),
     .rst_n        (lane_rst_n),
+    .scan_en      (scan_en),
     .bs_req       (bs_req),
     .bs_rsp       (bs_rsp),
     .load_write   (x_write),
@@ -230,6 +235,7 @@ module spmv_lane
   spmv_lane_readback u_readback (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .scan_en         (scan_en),
     .rb_cmd          (rb_cmd),
     .rb_data         (rb_data),
     .done            (done),

@@ -4,6 +4,7 @@ module spmv_lane_bank_server
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,   // holds the assertions off in shift
 
   // HUB
   input  logic [BS_REQ_W-1:0]   bs_req,
@@ -74,6 +75,19 @@ module spmv_lane_bank_server
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_write && request_valid));
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) !(load_write && request_valid));
+`endif
 
 endmodule

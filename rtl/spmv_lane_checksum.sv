@@ -2,6 +2,7 @@
 module spmv_lane_checksum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,   // holds the assertions off in shift
   input  logic        clear,
   input  logic        cx_valid,
   input  logic [31:0] c,
@@ -133,9 +134,23 @@ module spmv_lane_checksum (
   assign busy = (product_pending != 2'd0) | product_valid | finish_issue | sum_pending | sum_valid;
 
   // INPUT RULES
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cx_valid |=> !cx_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) finish |-> !y_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(product_valid & (y_valid | finish_issue)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(y_valid & finish_issue));
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) cx_valid |=> !cx_valid);
+  assert property (@(posedge clk) disable iff (assert_off) finish |-> !y_valid);
+  assert property (@(posedge clk) disable iff (assert_off) !(product_valid & (y_valid | finish_issue)));
+  assert property (@(posedge clk) disable iff (assert_off) !(y_valid & finish_issue));
+`endif
 
 endmodule

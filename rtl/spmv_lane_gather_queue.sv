@@ -160,9 +160,22 @@ module spmv_lane_gather_queue
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill |-> waiting[fill_tag]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> !waiting[allocate_tag] && !present[allocate_tag]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= COUNT_W'(GATHER_DEPTH));
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) fill |-> waiting[fill_tag]);
+  assert property (@(posedge clk) disable iff (assert_off) allocate |-> !waiting[allocate_tag] && !present[allocate_tag]);
+  assert property (@(posedge clk) disable iff (assert_off) occupancy <= COUNT_W'(GATHER_DEPTH));
+`endif
   assert property (@(posedge clk) GATHER_DEPTH >= 12 && GATHER_DEPTH <= 16);
 
 endmodule

@@ -4,6 +4,7 @@ module spmv_lane_load
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,   // holds the assertions off in shift
   input  logic [2:0]    lane_id,
   input  logic [BC_W-1:0] bc,
 
@@ -156,7 +157,20 @@ module spmv_lane_load
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_a |-> !word_count[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_a |-> word_count < 11'(WORDS_MAX));
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) beat_a |-> !word_count[0]);
+  assert property (@(posedge clk) disable iff (assert_off) beat_a |-> word_count < 11'(WORDS_MAX));
+`endif
 
 endmodule

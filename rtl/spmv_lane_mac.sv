@@ -4,6 +4,7 @@ module spmv_lane_mac
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,   // holds the assertions off in shift
   input  logic        clear,
   input  logic        in_valid,
   input  logic [31:0] value,
@@ -165,6 +166,20 @@ module spmv_lane_mac
   assign busy = (product_pending != 2'd0) | product_valid | sum_pending | sum_valid | close_pending | y_write;
 
   // A new block must not start over rows still in flight.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clear |-> !busy);
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) clear |-> !busy);
+`endif
 
 endmodule

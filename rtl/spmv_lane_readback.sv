@@ -4,6 +4,7 @@ module spmv_lane_readback
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,   // holds the assertions off in shift
 
   // HUB
   input  logic [RB_CMD_W-1:0]   rb_cmd,
@@ -148,7 +149,20 @@ module spmv_lane_readback
   assign rb_data = {done, data_valid, data_word};
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_y |-> !y_clear && !y_write);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) y_clear |-> !y_write);
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) read_y |-> !y_clear && !y_write);
+  assert property (@(posedge clk) disable iff (assert_off) y_clear |-> !y_write);
+`endif
 
 endmodule

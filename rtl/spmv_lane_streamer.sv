@@ -4,6 +4,7 @@ module spmv_lane_streamer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,   // holds the assertions off in shift
 
   // LOAD PORT
   input  logic [3:0]            matrix_write,
@@ -158,6 +159,19 @@ module spmv_lane_streamer
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |matrix_write |-> !streaming);
+`ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
+  // until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+  assert property (@(posedge clk) disable iff (assert_off) |matrix_write |-> !streaming);
+`endif
 
 endmodule

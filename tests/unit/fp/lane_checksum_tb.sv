@@ -34,6 +34,7 @@ module lane_checksum_tb;
   spmv_lane_checksum u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .clear(clear),
     .cx_valid(cx_valid),
     .c(c),

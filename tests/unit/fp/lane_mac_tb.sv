@@ -32,6 +32,7 @@ module lane_mac_tb;
   spmv_lane_mac u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .clear(clear),
     .in_valid(in_valid),
     .value(value),

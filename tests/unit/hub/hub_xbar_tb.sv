@@ -28,6 +28,7 @@ module hub_xbar_tb;
   spmv_hub_response_xbar u_response_xbar (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .bs_rsp(bs_rsp),
     .gq_rsp(gq_rsp)
   );
