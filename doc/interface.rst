@@ -29,7 +29,8 @@ register, except where noted.
      - 1
      - west
      - 
-     - core clock, 1.25 ns
+     - core clock, 1.25 ns (1.111 ns in the 900 MHz grade and the two-row
+       derivative)
    * - ``rst_n``
      - in
      - 1
@@ -148,8 +149,8 @@ register, except where noted.
 
 Both streams follow the valid/ready rule: ``valid`` never waits for
 ``ready``, and a beat is taken in a cycle in which both are high. The result
-stream holds ``res_data`` stable while ``res_valid`` is high and the beat has
-not been taken.
+stream holds ``res_valid`` high and ``res_data`` stable until the beat is
+taken.
 
 Data formats
 ------------
@@ -183,7 +184,7 @@ Each lane owns 256 consecutive rows: lane L holds global rows 256 L to
 the number of row-end words before it in the same lane. An empty row is
 stored as one word with value zero and the row-end flag. Words after a row
 end that never get a row end of their own are multiplied but leave y at
-zero for that row.
++0.0 for that row.
 
 LOAD_A beats carry two matrix words each, the lower word in bits 63:0. The
 words of lane 0 come first, then lane 1 and so on. Each lane's words start
@@ -266,6 +267,8 @@ clock domain, and the APB transfer ends once the core has taken it.
      - always
      - clears the gather monitors of every lane
 
+Codes 0, 6 and 7 are never accepted.
+
 The word counts belong to the loaded matrix: they are copied when LOAD_A is
 accepted and kept until the next LOAD_A or ``rst_n``. The tolerances are
 copied when LOAD_X is accepted. Writes to COUNT, ABS_TOL and REL_TOL at other
@@ -275,10 +278,14 @@ Rules where requests meet:
 
 * A command accepted during an incomplete load ends that load, sets
   STATUS.COUNT, marks what it was loading as not valid, and then starts.
-* A command that is not accepted sets STATUS.PHASE and has no other effect.
+* A command that is not accepted sets STATUS.PHASE_ERR and has no other
+  effect.
 * Outside a load phase, and out of reset, ``ld_ready`` is high and every
   beat is taken, dropped and counted in STATUS.COUNT. Software therefore
   writes the command before it starts the DMA.
+* A load beat taken while a COMMAND write is under way belongs to the load
+  before the command, or to the load that the command starts, or is dropped
+  and counted in STATUS.COUNT.
 * LOAD_A and LOAD_X mark y as not valid. LOAD_A, LOAD_C and LOAD_X lower
   ``chk_done``.
 * READ_Y can be repeated; it does not change y.
@@ -291,16 +298,23 @@ Timing of a block
 The load stream is taken at one beat per cycle with no wait state in a load
 phase, so LOAD_X takes 512 cycles when the DMA keeps ``ld_valid`` high.
 Compute starts after the last x beat. With 1,024 words in every lane and
-uniformly spread columns, ``chk_done`` rises at most 1,821 cycles after the
-cycle in which the last x beat is taken. The result stream runs at one beat
+uniformly spread columns, whatever the rows, ``chk_done`` rises at most
+1,821 cycles after the cycle in which the last x beat is taken. The result stream runs at one beat
 per cycle while ``res_ready`` is high.
+
+READ_Y's phase ends when its last beat leaves the hub for the result
+station, which holds four beats. Beats waiting there are sent unchanged,
+whatever command follows.
 
 Registers
 ---------
 
 Addresses are byte offsets on ``apb_paddr``. Registers marked core live in
-the ``clk`` domain: an access to them waits in ``apb_pready`` low until the
-core has answered, about six ``pclk`` cycles.
+the ``clk`` domain. An access to them waits in ``apb_pready`` low until the
+core has answered, at most seven ``pclk`` cycles of access phase. APB
+registers, and core registers while the core is in reset, answer with one
+wait state. A core access starts at the ``pclk`` edge that samples its
+access phase.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +349,8 @@ core has answered, about six ``pclk`` cycles.
      - COUNT L
      - RW
      - APB
-     - bits 10:0: words of lane L, 0 to 1,024, reset 0. A write above 1,024
-       ends with PSLVERR and changes nothing.
+     - bits 10:0: words of lane L, 0 to 1,024, reset 0. A write whose 32-bit
+       value is above 1,024 ends with PSLVERR and changes nothing.
    * - 0x040
      - SUM_Y
      - R
@@ -375,10 +389,10 @@ STATUS:
      - 0 idle, 1 LOAD_A, 2 LOAD_C, 3 LOAD_X, 4 compute, 5 check, 6 READ_Y
    * - 4
      - A_VALID
-     - a complete LOAD_A since ``rst_n``
+     - the last LOAD_A accepted has taken all its beats
    * - 5
      - C_VALID
-     - a complete LOAD_C since ``rst_n``
+     - the last LOAD_C accepted has taken all its beats
    * - 6
      - Y_VALID
      - y of the current A and x has been computed
@@ -401,8 +415,9 @@ STATUS:
      - DROPPED
      - sticky, W1C: a command was lost in the crossing by a reset
 
-Other addresses read as zero, and writes to them are ignored. Every transfer
-ends with PSLVERR low except those stated here.
+Other addresses read as zero, and writes to them are ignored. Bits that the
+tables do not name read as zero, and writes to them are ignored. Every
+transfer ends with PSLVERR low except those stated here.
 
 Check counts
 ------------
@@ -425,11 +440,11 @@ The difference is exact while fewer than 65,536 checks end between two
 reads. Every check needs its own LOAD_X, whose 512 beats take at least 512
 cycles, and compute and check follow the last beat, so two checks end at
 least 512 cycles apart. 65,536 checks take at least 65,536 x 512 =
-33,554,432 cycles, which is 41.9 ms at 800 MHz. The driver must read CHECKS
-more often than that. With full blocks of 1,024 words in every lane, each
-block takes up to 512 + 1,821 = 2,333 cycles from the first x beat, and the
-interval is longer in proportion, but the driver cannot rely on it for
-smaller blocks.
+33,554,432 cycles, which is 41.9 ms at 800 MHz and 37.3 ms at 900 MHz. The
+driver must read CHECKS more often than that. With full blocks of 1,024
+words in every lane, each block takes up to 512 + 1,821 = 2,333 cycles from
+the first x beat, and the interval is longer in proportion, but the driver
+cannot rely on it for smaller blocks.
 
 The driver compares the DONE difference with the number of LOAD_X commands
 that it ran to the end since its last read. A mismatch means a check that
@@ -444,7 +459,9 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 synchronizer, so that each domain leaves reset two or three of its cycles
-after the release.
+after the release. A pulse of either reset, of any length, resets its whole
+domain.
+
 Counted in time from the release of ``rst_n``, ``ld_ready`` stays low in
 every ``clk`` cycle that begins less than two cycles after it, and is high in
 every cycle that begins three or more cycles after it.
@@ -457,7 +474,7 @@ every cycle that begins three or more cycles after it.
 * drops ``ld_ready`` and ``res_valid`` as soon as it asserts;
 * leaves the APB registers (ABS_TOL, REL_TOL, COUNT) as they are;
 * a core access (COMMAND, STATUS and the other core registers) while the
-  core is in reset ends at once with PSLVERR and has no effect.
+  core is in reset ends with PSLVERR and has no effect.
 
 The core serves a core access in one ``clk`` cycle, in which it reads the
 register or takes the write. A core access that is in progress when
@@ -488,9 +505,11 @@ releases the data of every core read that overlaps a core reset must be
 taken as void.
 
 A ``rst_n`` pulse that begins and ends between two ``pclk`` edges is never
-seen by the APB block. A core access that meets it ends with PSLVERR when the
-core answers, a few ``pclk`` cycles after the access begins, and has no
-effect.
+seen by the APB block. A pulse that ends before an access starts comes before
+it: the access then ends normally, served after the reset, or with PSLVERR and
+no effect. Any other core access that meets such a pulse ends with PSLVERR
+when the core answers, a few ``pclk`` cycles after the access begins, and has
+no effect.
 
 ``presetn`` alone:
 
@@ -499,7 +518,9 @@ effect.
 * a block in progress completes with the counts and tolerances that were
   copied at its command, and a matrix already loaded keeps its counts;
 * a command that the core has not yet taken is dropped, and STATUS.DROPPED
-  is set.
+  is set;
+* a COMMAND write that ``presetn`` cuts before the ``pclk`` edge that samples
+  its access phase never reaches the core and sets no flag.
 
 Each domain sees the other's reset only through a synchronizer and uses it as
 a synchronous clear of its half of the crossing, so that the live logic of
@@ -513,5 +534,5 @@ Modes
 -----
 
 In ``shift`` mode (``scan_en`` high, both clocks at 10 ns) the scan chains
-shift from ``scan_in`` to ``scan_out``. Leaving ``shift`` requires both
-resets before the next command.
+shift from ``scan_in`` to ``scan_out``. Shift may begin at any time.
+Leaving ``shift`` requires both resets before the next command.
