@@ -5,7 +5,7 @@
 # them.
 
 CI_CHAIN_1 ?= ci-function-900 ci-function-2row
-CI_CHAIN_2 ?= ci-model ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2
+CI_CHAIN_2 ?= ci-model ci-shift-entry ci-function-spmv ci-function-eco1 ci-function-eco3 ci-function-lane ci-lock-eco2
 CI_CHAIN_3 ?= ci-lane-flow ci-checks ci-early-lane ci-early-spmv
 CI_CHAIN_4 ?= ci-lane-flow-900 ci-early-lane-900 ci-early-spmv-900 ci-floorplan-2row ci-early-2row
 CI_STEPS = $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4)
@@ -37,6 +37,9 @@ ci:
 # MODEL
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# SHIFT ENTRY
+ci-shift-entry: check-shift-entry check-shift-entry-900 check-shift-entry-2row
 
 # FUNCTION
 # Mutants run on every landing since the testbench first passed, coverage since RTL freeze.

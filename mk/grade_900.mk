@@ -101,7 +101,7 @@ grade-views: grade-views-write
 GRADE_LANE_NETLIST = $(GRADE_BUILD)/spmv_lane/final/spmv_lane.v
 GRADE_TOP_NETLIST = $(GRADE_BUILD)/spmv/final/spmv.v
 GRADE_CHECKS := grade-check-scan grade-check-scan-faults grade-check-xprop grade-check-targets grade-check-flat \
-	grade-check-clock-levels grade-check-flat-sim grade-views check-grade-faults
+	grade-check-clock-levels grade-check-flat-sim grade-views check-grade-faults check-shift-entry-900
 .PHONY: $(GRADE_CHECKS)
 
 grade-check-scan: $(GRADE_SRC)/sources.done

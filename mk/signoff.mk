@@ -3,11 +3,11 @@
 # groups on both levels and their views, release 1.3's metal-only fix on the strip with its patched sources and
 # their synthesis, the 900 MHz grade of both levels (release 2.0), the two-row derivative of the grade (release
 # 3.0), the sign-off of the 1.2 lane, the 1.3 strip, the grade's lane and strip and the derivative, and the
-# project's own checks on 1.3, the grade and the derivative.
+# project's own checks on 1.3, the grade and the derivative, with the shift entry check on release 1.0's sources.
 # Each step runs even if one before it failed, and the target fails if any did. Every release must rebuild to its
 # recorded digests.
 SIGNOFF_CHECKS := check-release-1-0 check-release-1-1 check-release-1-2 check-release-1-3 check-release-2-0 \
-	check-release-3-0 fix-checks grade-checks 2row-checks
+	check-release-3-0 check-shift-entry fix-checks grade-checks 2row-checks
 
 .PHONY: signoff
 signoff:
