@@ -19,6 +19,10 @@ failure or when its input is missing. The simulator and its options are kept in 
    * - ``check-xprop``
      - ``tests/xcheck/xcheck_tb.sv``
      - the RTL of the top, as the testbench runs it, and the models in ``tb/models``
+   * - ``check-shift-entry``, ``check-shift-entry-900``, ``check-shift-entry-2row``
+     - ``tests/shift/shift_entry_tb.sv``
+     - the RTL of the top from release 1.0's, the grade's and the derivative's sources, the stored cases and the
+       models in ``tb/models``
    * - ``check-targets-lane``, ``check-targets-spmv``
      - ``flow/scripts/check_targets.py``
      - the DEF of each stage, the kit's LEFs and the lane's LEF
@@ -31,6 +35,10 @@ failure or when its input is missing. The simulator and its options are kept in 
    * - ``flat-sim``
      - ``flow/scripts/flat_sim.py`` with ``tb/spmv_tb.sv``
      - the top's final netlist with the lane's in all eight places
+   * - ``lane-final-equiv``, ``top-final-equiv``
+     - the equivalence job of the placed netlists' proof in CI
+     - a level's final netlist and the RTL reference that its synthesis wrote, with scan held off; in the
+       grade's and the derivative's check groups as ``grade-check-final-equiv`` and ``2row-check-final-equiv``
    * - ``views-check``
      - ``flow/scripts/check_views.tcl``, ``flow/scripts/check_gds.py``
      - the hand-off views (:doc:`integration`)
@@ -75,6 +83,23 @@ Every control output is sampled at each falling edge of ``clk``.
      - both
 
 The data outputs (``res_data``, ``apb_prdata``) are not judged.
+
+Shift entry
+-----------
+
+Shift may begin at any time, and the RTL's assertions must not judge the states that it leaves. The testbench
+loads a block of 300 words in every lane with every column in bank 0, so that the gather queues fill, and enters
+shift in one of two places: 20 ``clk`` cycles after the last x beat, while the compute runs, or during READ_Y,
+after 40 beats have been taken and with ``res_ready`` held low so that beats wait in the result station. Both
+clocks stop low and restart together from one 10 ns source, and ``scan_en`` rises 20 ns later for 400 cycles with
+``scan_in`` at 0 and the load stream and the APB idle. The run then restores the clocks, asserts and releases
+both resets, judges the reset state, and runs a whole block of a stored case (``small`` after the compute entry,
+``onebank`` after the READ_Y entry) with its check, its registers and all 512 result beats.
+
+A run passes only when the simulator exits 0, which a failed assertion prevents, and the summary shows passes and
+no failure. In RTL, ``scan_en`` only opens the clock gates, since the chains are stitched in layout, so the runs
+exercise registers that load in every cycle of shift, not shifted data. The blocks that shift interrupts are not
+judged.
 
 Targets
 -------

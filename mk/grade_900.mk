@@ -101,12 +101,16 @@ grade-views: grade-views-write
 GRADE_LANE_NETLIST = $(GRADE_BUILD)/spmv_lane/final/spmv_lane.v
 GRADE_TOP_NETLIST = $(GRADE_BUILD)/spmv/final/spmv.v
 GRADE_CHECKS := grade-check-scan grade-check-scan-faults grade-check-xprop grade-check-targets grade-check-flat \
-	grade-check-clock-levels grade-check-flat-sim grade-views check-grade-faults check-shift-entry-900
+	grade-check-clock-levels grade-check-flat-sim grade-views check-grade-faults check-shift-entry-900 \
+	grade-check-final-equiv
 .PHONY: $(GRADE_CHECKS)
 
 grade-check-scan: $(GRADE_SRC)/sources.done
 	$(GRADE_MAKE) check-scan-lane check-scan-spmv LANE_SCAN_NETLISTS=$(GRADE_LANE_NETLIST) \
 		TOP_SCAN_NETLISTS="$(GRADE_LANE_NETLIST) $(GRADE_TOP_NETLIST)"
+
+grade-check-final-equiv: $(GRADE_SRC)/sources.done
+	$(GRADE_MAKE) lane-final-equiv top-final-equiv
 
 grade-check-scan-faults: $(GRADE_SRC)/sources.done
 	$(GRADE_MAKE) check-scan-faults LANE_SCAN_NETLISTS=$(GRADE_LANE_NETLIST) \

@@ -7,7 +7,7 @@ LANE_THREADS := 6
 # when an input really changed, and the stages after it restart from there.
 STAMP = $(PYTHON) flow/scripts/stamp.py
 
-.PHONY: lane lane-synth lane-plan lane-floorplan lane-place lane-timing lane-check lane-equiv lane-ci lane-picture \
+.PHONY: lane lane-synth lane-plan lane-floorplan lane-place lane-timing lane-check lane-equiv lane-final-equiv lane-ci lane-picture \
 	lane-cts lane-route lane-gds lane-views lane-final \
 	lane-clean FORCE
 lane: lane-place lane-timing lane-check
@@ -154,6 +154,19 @@ lane-equiv: $(LANE_BUILD)/place/spmv_lane.def
 	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQUIV)/inputs/stages
 	$(call equiv_job,$(LANE_EQUIV),spmv_lane,'clk',{scan_en: 0},$(LANE_LIBERTY))
 	cd $$(realpath $(LANE_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# The final netlist against the same RTL, with the same settings.
+LANE_FINAL_EQUIV := $(LANE_BUILD)/final_equiv
+
+lane-final-equiv: $(LANE_BUILD)/final/spmv_lane.gds
+	rm -rf $(LANE_FINAL_EQUIV)
+	mkdir -p $(LANE_FINAL_EQUIV)/inputs
+	cp $(LANE_BUILD)/synth/reference/ref.v* $(LANE_FINAL_EQUIV)/inputs/
+	$(PYTHON) flow/scripts/drop_ports.py $(LANE_BUILD)/final/spmv_lane.v --top spmv_lane --port scan_out \
+		-o $(LANE_FINAL_EQUIV)/inputs/net.v
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_FINAL_EQUIV)/inputs/stages
+	$(call equiv_job,$(LANE_FINAL_EQUIV),spmv_lane,'clk',{scan_en: 0},$(LANE_LIBERTY))
+	cd $$(realpath $(LANE_FINAL_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 lane-ci: lane-place lane-timing lane-check lane-equiv
 

@@ -78,11 +78,15 @@ TWO_ROW_CHECK_DEF ?= $(TWO_ROW_BUILD)/spmv/place/spmv.def
 TWO_ROW_LANE_NETLIST = $(TWO_ROW_LANE)/final/spmv_lane.v
 TWO_ROW_TOP_NETLIST = $(TWO_ROW_BUILD)/spmv/final/spmv.v
 TWO_ROW_CHECKS := 2row-check-scan 2row-check-scan-faults 2row-check-xprop 2row-check-targets 2row-check-final-floorplan \
-	2row-check-flat 2row-check-clock-levels 2row-check-flat-sim 2row-views check-2row-faults check-shift-entry-2row
+	2row-check-flat 2row-check-clock-levels 2row-check-flat-sim 2row-views check-2row-faults check-shift-entry-2row \
+	2row-check-final-equiv
 .PHONY: $(TWO_ROW_CHECKS) 2row-checks
 
 2row-check-scan: $(TWO_ROW_SRC)/sources.done
 	$(TWO_ROW_MAKE) check-scan-spmv TOP_SCAN_NETLISTS="$(TWO_ROW_LANE_NETLIST) $(TWO_ROW_TOP_NETLIST)"
+
+2row-check-final-equiv: $(TWO_ROW_SRC)/sources.done
+	$(TWO_ROW_MAKE) top-final-equiv
 
 2row-check-scan-faults: $(TWO_ROW_SRC)/sources.done
 	$(TWO_ROW_MAKE) check-scan-faults-spmv TOP_SCAN_NETLISTS="$(TWO_ROW_LANE_NETLIST) $(TWO_ROW_TOP_NETLIST)"

@@ -9,7 +9,7 @@ LANE_VIEWS ?= $(BUILD)/spmv_lane/views
 TOP_LANE_LEF = $(LANE_VIEWS)/spmv_lane.lef
 TOP_LANE_LIB = $(LANE_VIEWS)/spmv_lane_slow.lib
 
-.PHONY: top top-synth top-floorplan top-place top-check top-equiv top-clean
+.PHONY: top top-synth top-floorplan top-place top-check top-equiv top-final-equiv top-clean
 top: top-place
 
 # SOURCES AND LIBRARIES
@@ -146,6 +146,21 @@ top-equiv: $(TOP_BUILD)/place/spmv.def
 	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQUIV)/inputs/stages
 	$(call top_equiv_job,$(TOP_EQUIV),spmv,'clk'$(comma) 'pclk',{scan_en: 0},$(abspath $(TOP_LIBERTY)))
 	cd $$(realpath $(TOP_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# The final netlist against the same RTL, with the same settings.
+TOP_FINAL_EQUIV := $(TOP_BUILD)/final_equiv
+
+top-final-equiv: $(TOP_BUILD)/final/spmv.gds
+	rm -rf $(TOP_FINAL_EQUIV)
+	mkdir -p $(TOP_FINAL_EQUIV)/inputs $(TOP_FINAL_EQUIV)/work
+	cp $(TOP_BUILD)/synth/reference/ref.v* $(TOP_FINAL_EQUIV)/inputs/
+	$(PYTHON) flow/scripts/drop_ports.py $(TOP_BUILD)/final/spmv.v --top spmv --port scan_out \
+		-o $(TOP_FINAL_EQUIV)/work/net.v
+	$(PYTHON) flow/scripts/rejoin_pins.py $(TOP_FINAL_EQUIV)/work/net.v --join u_lane0.scan_in=scan_in \
+		--join u_lane4.scan_in=u_lane3.scan_out -o $(TOP_FINAL_EQUIV)/inputs/net.v
+	cp -r $(TOP_BUILD)/synth/stages $(TOP_FINAL_EQUIV)/inputs/stages
+	$(call top_equiv_job,$(TOP_FINAL_EQUIV),spmv,'clk'$(comma) 'pclk',{scan_en: 0},$(abspath $(TOP_LIBERTY)))
+	cd $$(realpath $(TOP_FINAL_EQUIV)) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 top-clean:
 	rm -rf $(TOP_BUILD)
