@@ -31,20 +31,6 @@ module spmv_east_station
     .rst_n_out(core_rst_n)
   );
 
-`ifndef SYNTHESIS
-  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
-  // until the core reset that follows shift.
-  logic shift_seen;
-  logic assert_off;
-  always_latch begin
-    if (scan_en !== 1'b0)
-      shift_seen = 1'b1;
-    else if (core_rst_n !== 1'b1)
-      shift_seen = 1'b0;
-  end
-  assign assert_off = core_rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
-`endif
-
   // FIFO STORAGE
   for (genvar slot = 0; slot < RES_STATION_DEPTH; slot++) begin : gen_entry
     logic         entry_clk;
@@ -111,6 +97,18 @@ module spmv_east_station
 
   // The hub sends only against credits, so a full FIFO never sees a beat.
 `ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of
+  // scan_en until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (core_rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = core_rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+
   always_ff @(posedge clk) begin
     if (!assert_off) begin
       assert (!(beat_valid && |(occupied & write_slot)));

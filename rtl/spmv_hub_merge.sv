@@ -20,20 +20,6 @@ module spmv_hub_merge
   input  logic                                 result_credit
 );
 
-`ifndef SYNTHESIS
-  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
-  // until the core reset that follows shift.
-  logic shift_seen;
-  logic assert_off;
-  always_latch begin
-    if (scan_en !== 1'b0)
-      shift_seen = 1'b1;
-    else if (rst_n !== 1'b1)
-      shift_seen = 1'b0;
-  end
-  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
-`endif
-
   localparam int WORD_W = RB_DATA_VALID;
   localparam int READBACK_W = RB_DATA_VALID + 1;
   localparam int BEAT_WORDS = 128 / WORD_W;
@@ -203,6 +189,18 @@ module spmv_hub_merge
 
     // A word in flight always has a free place, because issue counts it in reserved.
 `ifndef SYNTHESIS
+    // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of
+    // scan_en until the core reset that follows shift.
+    logic shift_seen;
+    logic assert_off;
+    always_latch begin
+      if (scan_en !== 1'b0)
+        shift_seen = 1'b1;
+      else if (rst_n !== 1'b1)
+        shift_seen = 1'b0;
+    end
+    assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+
     always_ff @(posedge clk) begin
       if (!assert_off) begin
         assert (!(accept && slot_full[write_index[INDEX_W-1]]));
@@ -251,6 +249,18 @@ module spmv_hub_merge
 
   // Sequences never overlap, and the station never returns more credits than it holds.
 `ifndef SYNTHESIS
+  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of
+  // scan_en until the core reset that follows shift.
+  logic shift_seen;
+  logic assert_off;
+  always_latch begin
+    if (scan_en !== 1'b0)
+      shift_seen = 1'b1;
+    else if (rst_n !== 1'b1)
+      shift_seen = 1'b0;
+  end
+  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+
   always_ff @(posedge clk) begin
     if (!assert_off) begin
       assert (!(start && (reporting || reading)));

@@ -9,20 +9,6 @@ module spmv_hub_request_xbar
   output logic [LANES*BS_REQ_W-1:0]  bs_req
 );
 
-`ifndef SYNTHESIS
-  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
-  // until the core reset that follows shift.
-  logic shift_seen;
-  logic assert_off;
-  always_latch begin
-    if (scan_en !== 1'b0)
-      shift_seen = 1'b1;
-    else if (rst_n !== 1'b1)
-      shift_seen = 1'b0;
-  end
-  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
-`endif
-
   localparam int ENTRY_W = GQ_REQ_W - 1;           // bank, row, tag
   localparam int ROW_W = GQ_REQ_BANK_LSB - GQ_REQ_ROW_LSB;
   localparam int BANK_W = GQ_REQ_VALID - GQ_REQ_BANK_LSB;
@@ -128,6 +114,18 @@ module spmv_hub_request_xbar
 
     // A lane sends only while it holds a free queue entry, so a full buffer never sees a push.
 `ifndef SYNTHESIS
+    // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of
+    // scan_en until the core reset that follows shift.
+    logic shift_seen;
+    logic assert_off;
+    always_latch begin
+      if (scan_en !== 1'b0)
+        shift_seen = 1'b1;
+      else if (rst_n !== 1'b1)
+        shift_seen = 1'b0;
+    end
+    assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+
     always_ff @(posedge clk) begin
       if (!assert_off) begin
         assert (!(fifo_push && |(occupied & write_slot)));

@@ -9,20 +9,6 @@ module spmv_hub_response_xbar
   output logic [LANES*GQ_RSP_W-1:0]  gq_rsp
 );
 
-`ifndef SYNTHESIS
-  // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of scan_en
-  // until the core reset that follows shift.
-  logic shift_seen;
-  logic assert_off;
-  always_latch begin
-    if (scan_en !== 1'b0)
-      shift_seen = 1'b1;
-    else if (rst_n !== 1'b1)
-      shift_seen = 1'b0;
-  end
-  assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
-`endif
-
   localparam int BANK_W = GQ_RSP_TAG_LSB - GQ_RSP_BANK_LSB;
   localparam int DATA_W = GQ_RSP_BANK_LSB - GQ_RSP_DATA_LSB;
 
@@ -80,6 +66,18 @@ module spmv_hub_response_xbar
     // Every bank answers after the same latency and the request crossbar grants
     // a lane at most once per cycle, so two banks never answer one lane together.
 `ifndef SYNTHESIS
+    // Shift leaves every register in an arbitrary state, so the assertions hold off from the rise of
+    // scan_en until the core reset that follows shift.
+    logic shift_seen;
+    logic assert_off;
+    always_latch begin
+      if (scan_en !== 1'b0)
+        shift_seen = 1'b1;
+      else if (rst_n !== 1'b1)
+        shift_seen = 1'b0;
+    end
+    assign assert_off = rst_n !== 1'b1 || scan_en !== 1'b0 || shift_seen;
+
     always_ff @(posedge clk) begin
       if (!assert_off) begin
         assert ((target[lane] & (target[lane] - LANES'(1))) == '0);
