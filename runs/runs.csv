@@ -42,3 +42,5 @@ release_2_0_release,both,sign-off --release of spmv_lane_900 and spmv_900 (clean
 release_3_0,both,whole sign-off --record of spmv_lane_900 then spmv_2row (SIGNOFF PASS 29 and 31),50.3,0,3.5,0,0,5144,0469a4e,2026-12-23
 signoff_make_8,all,make signoff from a clean checkout (releases 1.0 to 3.0; leaf hold bound of 1.2 and 1.3 open),23.7,0,3.0,,0,,0e0edda,2026-12-23
 release_3_0_release,spmv_2row,sign-off --release of spmv_2row (clean checkout),50.3,0,3.5,,0,5144,0e0edda,2026-12-23
+shift_assertions,all,assertions held off in shift mode; shift entry check; final netlists proved equal to the mended RTL,,,,,,,45b8fb3,2026-12-24
+signoff_make_9,all,make signoff from a clean checkout after the assertions' hold-off (leaf hold bound of 1.2 and 1.3 open),23.7,0,3.0,,0,,45b8fb3,2026-12-24
