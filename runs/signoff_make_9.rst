@@ -103,11 +103,8 @@ Lines of the derivative's run::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS spmv_2row: 32 passed; not applicable: antenna, rebuilt
 
-Lines of the equivalence proofs (grade lane, grade strip, derivative)::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+The equivalence checker's verdict lines for the grade's lane and strip and the derivative's top, each
+EQUIVALENT with ``scan_en`` held at 0, are in tools/logs/final_equiv.txt.
 
 Every release rebuilt from the mended sources to the digests that were recorded before the mend, so no cell,
 placement or wire of any released layout changed, and no layout was made again. The design, function, bench,
